@@ -1,0 +1,144 @@
+===============================
+Lumajang-HTE design review
+===============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it, and every fault found is listed below with its failing case, the
+fix taken into the plan or the port interface, and the test or run that
+covers it. DR-11 to DR-16 come from the review of the changes that removed
+the park register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A sector ending with a first half waits in the parse stage while a
+       table access holds the ingress register, so the second half can
+       never enter and the port stops.
+     - high
+     - A table access never occupies a pipeline register. It takes a lane
+       cycle with no lookup, made by one cycle of in_ready low, and a header
+       is ordered by the lane cycle of its last half.
+     - Bench run ``tables``, Murphi pipeline model
+   * - DR-2
+     - A chain of response flits that each end with a first half, with
+       response egress stalled, holds back requests under a rule that pairs
+       flits for credits.
+     - high
+     - No pairing rule and no join wait. The first half waits as a pending
+       register of its class, its flit waits in the buffer as the newest of
+       its class, and the other class flows on.
+     - Bench run ``classes``, Murphi message model
+   * - DR-3
+     - A bit error in the flit that holds the second half of a straddled
+       header is hidden, because the first flit leaves with a good CRC.
+     - high
+     - The header is invalid in both flits if either flit fails its CRC,
+       and the first flit is complete only when the second flit's verdict
+       is known.
+     - Bench run ``errors``
+   * - DR-4
+     - A reset of clk_core alone leaves the port controller with stale
+       ingress and egress credits and frames later flits off by the sectors
+       of a cut flit.
+     - high
+     - rst_core_n is shared with the port controller. Ingress credits start
+       with the enable bit, egress returns count only while crd_ready is
+       high, and framing errors and full halves drop sectors.
+     - Bench runs ``reset_core`` and ``credits``
+   * - DR-5
+     - A reset that falls just before the edge of a table write writes some
+       lane copies and not others.
+     - high
+     - Two-flop synchronizers and synchronous resets with both clocks
+       running. A table access is written in every lane or in none.
+     - Bench run ``reset_min``, four-state reset simulation, signoff
+       crossings
+   * - DR-6
+     - A cfg_* output launched by clk_core has 941 - 1,035 - 30 = -124 ps
+       before any logic.
+     - high
+     - Every cfg_* port is driven or captured by a clk_cfg flop.
+     - Signoff timing of cfg_* ports in func at SS, early run in CI
+   * - DR-7
+     - A REMAP_HIGH write commits with a low word staged for another entry,
+       or one left over from before a clk_cfg reset.
+     - medium
+     - The staged low word keeps its index and a valid flag, cleared by
+       either reset and by every commit. A mismatch returns SLVERR and
+       writes nothing.
+     - Bench runs ``tables`` and ``reset_cfg``
+   * - DR-8
+     - Two columns of four buffer macros are 112 um tall against a south
+       half of 106.5 um, and one column's pins face the other's back.
+     - medium
+     - Four columns of two, 61 um tall, each with a 5 um pin channel on its
+       west side.
+     - Floorplan check in CI, placement congestion map
+   * - DR-9
+     - The spare pipeline edge is used by both a split stage and a second
+       lane pass, so a sector is written at edge 10 or 11.
+     - medium
+     - A stage may be split only if every sector is still written within
+       nine edges. With four lanes no sector takes a second pass.
+     - Latency measurement at LANES = 4
+   * - DR-10
+     - Removing only the layers named M8 and M9 leaves V7, V8, V9 and Pad,
+       so a routing layer remains above M7.
+     - medium
+     - Every layer above M7 and every via and via rule using them is
+       removed, and the set-up script fails unless M7 is the top routing
+       layer.
+     - Set-up script check, seen to fail on the nine-layer LEF, GDS layer
+       scan
+   * - DR-11
+     - Parked sectors cost ingress cycles, so alternating classes with
+       straddles at flit ends lose one sector in nine (484 Gb/s).
+     - high
+     - No park register. A straddled header is looked up in the lane cycle
+       of its second half, which holds every rewritten field.
+     - Bench run ``classes``, workload throughput figure
+   * - DR-12
+     - A CRC failure in the second flit would have to change a header
+       already covered by the first flit's final CRC.
+     - high
+     - No data of the first flit changes after its CRC is final. Only the
+       sideband flags, which the CRC does not cover, are set late.
+     - Bench run ``errors``
+   * - DR-13
+     - Flits dropped at ingress never return their credit.
+     - high
+     - An aborted flit returns one credit, and so does a dropped run that
+       ends with an index 3 sector.
+     - Bench run ``errors``
+   * - DR-14
+     - After a dropped flit, the halves of two different headers are
+       joined.
+     - high
+     - Every dropped or aborted sector cancels the pending first half of
+       its class.
+     - Bench run ``errors``, Murphi pipeline model
+   * - DR-15
+     - A flit that starts correctly and breaks off is left half stored.
+     - medium
+     - The broken flit is aborted, its stored sectors are discarded and its
+       credit is returned.
+     - Bench run ``errors``
+   * - DR-16
+     - Paths between clk_core and clk_cfg are signed off with no skew
+       between the two clock pins.
+     - medium
+     - A skew of at most 20 ps between the clock pins is a chip
+       requirement, and the constraints add it to the setup and hold
+       uncertainty between the two clocks, in both directions and both
+       modes.
+     - Signoff timing (slack) in func and shift
