@@ -1,0 +1,55 @@
+#==========================================================
+# model.mk : Murphi protocol models
+#==========================================================
+
+MODEL_DIR     := build/model
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 300
+RUMUR_FLAGS   := --threads $(MODEL_THREADS) --pack-state off
+
+.PHONY: model model-tools
+
+model-tools:
+	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
+
+#----------------------------------------------------------
+# Build and run one variant
+#----------------------------------------------------------
+# $(1) run name, $(2) model, $(3) sed edit of one constant
+
+define model_build
+	mkdir -p $(MODEL_DIR)
+	sed -e '$(3)' model/$(2).m > $(MODEL_DIR)/$(1).m
+	rumur $(RUMUR_FLAGS) $(MODEL_DIR)/$(1).m -o $(MODEL_DIR)/$(1).c
+	cc -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
+endef
+
+# the model must finish in time with no error
+define model_pass
+	$(call model_build,$(1),$(2),)
+	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1
+	grep -q "No error found" $(MODEL_DIR)/$(1).log
+	@echo "model $(1): pass, $$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $(MODEL_DIR)/$(1).log)"
+endef
+
+# a variant with one rule broken must stop on the expected error
+define model_fail
+	$(call model_build,$(1),$(2),$(3))
+	! cmp -s model/$(2).m $(MODEL_DIR)/$(1).m
+	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1; test $$? -eq 1
+	grep -Eq '$(4)' $(MODEL_DIR)/$(1).log
+	@echo "model $(1): fails as expected ($$(grep -Eo '$(4)' $(MODEL_DIR)/$(1).log | head -1))"
+endef
+
+#----------------------------------------------------------
+# Models and their broken variants
+#----------------------------------------------------------
+
+model: model-tools
+	$(call model_pass,messages,hte_messages)
+	$(call model_fail,messages_no_cancel,hte_messages,s/CANCEL     : 1;/CANCEL     : 0;/,two different headers)
+	$(call model_fail,messages_one_flit,hte_messages,s/CAPACITY   : 2;/CAPACITY   : 1;/,deadlock|liveness)
+	$(call model_pass,pipeline,hte_pipeline)
+	$(call model_fail,pipeline_index_framing,hte_pipeline,s/FRAMING    : 0;/FRAMING    : 1;/,hold credits|for no flit|beyond the controller)
+	$(call model_fail,pipeline_gap_refill,hte_pipeline,s/KEEP_GAP   : 1;/KEEP_GAP   : 0;/,lane cycle in time)
+	$(call model_fail,pipeline_no_cancel,hte_pipeline,s/CANCEL     : 1;/CANCEL     : 0;/,two different headers)
