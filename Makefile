@@ -15,7 +15,7 @@ include $(sort $(wildcard mk/*.mk))
 #----------------------------------------------------------
 # Continuous integration
 #----------------------------------------------------------
-ci: check-rtl place early check-floorplan
+ci: check-rtl place early check-floorplan flow-cases
 
 check-rtl:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci-rtl

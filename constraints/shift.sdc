@@ -13,6 +13,13 @@ create_clock -name clk_cfg  -period 10000 -waveform {0 5000} [get_ports clk_cfg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The chip holds the skew between the clk_core and clk_cfg pins within
+# 20 ps, so paths between the two clocks carry it on top of the margins.
+set_clock_uncertainty -setup 50 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -setup 50 -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+set_clock_uncertainty -hold  28 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -hold  28 -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+
 #----------------------------------------------------------
 # mode
 #----------------------------------------------------------
