@@ -1,0 +1,1507 @@
+//==========================================================
+// hte_tb.sv : self-checking top-level testbench
+//==========================================================
+module hte_tb;
+  import hte_tb_pkg::*;
+
+  //==========================================================
+  // Clocks
+  //==========================================================
+  real    period_ns   = 0.941;
+  real    first_half  = 0.470;
+  real    second_half = 0.471;
+  bit     clk_core    = 0;
+  bit     clk_cfg     = 0;
+  longint now         = 0;
+  real    skew        = 0.1;
+
+  // clk_cfg is toggled ahead of clk_core in the same time step, so every
+  // second clk_core edge is also a clk_cfg edge with the rising edges aligned.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    first_half  = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    second_half = period_ns - first_half;
+    skew        = $floor(period_ns * 100.0 + 0.5) / 1000.0;
+    #(second_half);
+    forever begin
+      clk_cfg  = !clk_cfg;
+      clk_core = 1;
+      #(first_half);
+      clk_core = 0;
+      #(second_half);
+    end
+  end
+
+  always @(posedge clk_core) now <= now + 1;
+
+  // Tasks drive the pins a short skew after the edge with blocking
+  // assignments. Verilator runs a non-blocking assignment of an initial
+  // process as a blocking one, which would race with the design.
+  task automatic after_edge();
+    #(skew);
+  endtask
+
+  //==========================================================
+  // Design under test
+  //==========================================================
+  bit          rst_core_n     = 1;
+  bit          rst_cfg_n      = 1;
+  bit [511:0]  in_data        = '0;
+  bit [31:0]   in_side        = '0;
+  bit          in_valid       = 0;
+  wire         in_ready;
+  wire         in_credit_req;
+  wire         in_credit_rsp;
+  wire [511:0] out_data;
+  wire [31:0]  out_side;
+  wire         out_valid;
+  bit          crd_return_req = 0;
+  bit          crd_return_rsp = 0;
+  wire         crd_ready;
+  bit          cfg_awvalid    = 0;
+  wire         cfg_awready;
+  bit [15:0]   cfg_awaddr     = '0;
+  bit [2:0]    cfg_awprot     = '0;
+  bit          cfg_wvalid     = 0;
+  wire         cfg_wready;
+  bit [31:0]   cfg_wdata      = '0;
+  bit [3:0]    cfg_wstrb      = '0;
+  wire         cfg_bvalid;
+  bit          cfg_bready     = 0;
+  wire [1:0]   cfg_bresp;
+  bit          cfg_arvalid    = 0;
+  wire         cfg_arready;
+  bit [15:0]   cfg_araddr     = '0;
+  bit [2:0]    cfg_arprot     = '0;
+  wire         cfg_rvalid;
+  bit          cfg_rready     = 0;
+  wire [31:0]  cfg_rdata;
+  wire [1:0]   cfg_rresp;
+  wire [15:0]  scan_out;
+
+  lumajang_hte dut (
+    .clk_core       (clk_core),
+    .clk_cfg        (clk_cfg),
+    .rst_core_n     (rst_core_n),
+    .rst_cfg_n      (rst_cfg_n),
+    .in_data        (in_data),
+    .in_side        (in_side),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_credit_req  (in_credit_req),
+    .in_credit_rsp  (in_credit_rsp),
+    .out_data       (out_data),
+    .out_side       (out_side),
+    .out_valid      (out_valid),
+    .crd_return_req (crd_return_req),
+    .crd_return_rsp (crd_return_rsp),
+    .crd_ready      (crd_ready),
+    .cfg_awvalid    (cfg_awvalid),
+    .cfg_awready    (cfg_awready),
+    .cfg_awaddr     (cfg_awaddr),
+    .cfg_awprot     (cfg_awprot),
+    .cfg_wvalid     (cfg_wvalid),
+    .cfg_wready     (cfg_wready),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_wstrb      (cfg_wstrb),
+    .cfg_bvalid     (cfg_bvalid),
+    .cfg_bready     (cfg_bready),
+    .cfg_bresp      (cfg_bresp),
+    .cfg_arvalid    (cfg_arvalid),
+    .cfg_arready    (cfg_arready),
+    .cfg_araddr     (cfg_araddr),
+    .cfg_arprot     (cfg_arprot),
+    .cfg_rvalid     (cfg_rvalid),
+    .cfg_rready     (cfg_rready),
+    .cfg_rdata      (cfg_rdata),
+    .cfg_rresp      (cfg_rresp),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  hte_ref_model model (
+    .clk_core       (clk_core),
+    .clk_cfg        (clk_cfg),
+    .rst_core_n     (rst_core_n),
+    .rst_cfg_n      (rst_cfg_n),
+    .in_data        (in_data),
+    .in_side        (in_side),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_credit_req  (in_credit_req),
+    .in_credit_rsp  (in_credit_rsp),
+    .out_data       (out_data),
+    .out_side       (out_side),
+    .out_valid      (out_valid),
+    .crd_return_req (crd_return_req),
+    .crd_return_rsp (crd_return_rsp),
+    .crd_ready      (crd_ready),
+    .cfg_awvalid    (cfg_awvalid),
+    .cfg_awready    (cfg_awready),
+    .cfg_awaddr     (cfg_awaddr),
+    .cfg_wvalid     (cfg_wvalid),
+    .cfg_wready     (cfg_wready),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_wstrb      (cfg_wstrb),
+    .cfg_bvalid     (cfg_bvalid),
+    .cfg_bready     (cfg_bready),
+    .cfg_bresp      (cfg_bresp),
+    .cfg_arvalid    (cfg_arvalid),
+    .cfg_arready    (cfg_arready),
+    .cfg_araddr     (cfg_araddr),
+    .cfg_rvalid     (cfg_rvalid),
+    .cfg_rready     (cfg_rready),
+    .cfg_rdata      (cfg_rdata),
+    .cfg_rresp      (cfg_rresp)
+  );
+
+  //==========================================================
+  // Bench errors and watchdog
+  //==========================================================
+  int     bench_errors = 0;
+  string  test_name    = "workload";
+  longint limit_cycles = 20000;
+
+  function automatic void complain(string text);
+    bench_errors++;
+    if (bench_errors <= 20) $display("ERROR cycle %0d: %s", now, text);
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    while (now < limit_cycles) @(posedge clk_core);
+    $display("ERROR watchdog: test %s still running after %0d cycles", test_name, limit_cycles);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  //==========================================================
+  // Sector sender (port controller side of ingress)
+  //==========================================================
+  typedef struct {
+    bit [511:0] data;
+    bit [31:0]  side;
+    bit         credit;
+    int         gap;
+  } tx_sector_t;
+
+  tx_sector_t tx_queue[$];
+  int         credits[2];
+  bit         presented   = 0;
+  int         idle_count  = 0;
+  longint     taken_total = 0;
+  longint     taken_window = 0;
+  longint     window_start = NEVER;
+  longint     window_end   = NEVER;
+  bit         sender_hold  = 0;
+  bit         noise        = 0;
+
+  initial begin
+    credits[0] = 0;
+    credits[1] = 0;
+  end
+
+  always @(posedge clk_core) begin
+    tx_sector_t head;
+    if (!rst_core_n) begin
+      credits[0] = 0;
+      credits[1] = 0;
+      if (!noise) in_valid <= 0;
+      presented  = 0;
+      idle_count = 0;
+    end else begin
+      if (in_credit_req) credits[0]++;
+      if (in_credit_rsp) credits[1]++;
+      if (in_valid && in_ready && presented) begin
+        void'(tx_queue.pop_front());
+        presented  = 0;
+        idle_count = 0;
+        taken_total++;
+        if (now >= window_start && now < window_end) taken_window++;
+      end
+      if (!presented && tx_queue.size() > 0 && !sender_hold) begin
+        head = tx_queue[0];
+        if (idle_count < head.gap) begin
+          idle_count++;
+        end else if (!head.credit || credits[head.side[10]] > 0) begin
+          if (head.credit) credits[head.side[10]]--;
+          presented = 1;
+          in_data  <= head.data;
+          in_side  <= head.side;
+        end
+      end
+      if (!noise) in_valid <= presented;
+    end
+  end
+
+  //==========================================================
+  // Egress credit returns (port controller side of egress)
+  //==========================================================
+  int     crd_pool[2];
+  bit     crd_stall[2];
+  bit     crd_manual       = 0;
+  int     crd_initial      = 8;
+  int     crd_latency      = 2;
+  bit     crd_ready_before = 0;
+  longint crd_due[2][$];
+  int     out_sector       = 0;
+
+  initial begin
+    for (int c = 0; c < 2 + loop_bias; c++) begin
+      crd_pool[c]  = 0;
+      crd_stall[c] = 0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    bit [1:0] pulse;
+    if (!rst_core_n) begin
+      crd_pool[0] = 0;
+      crd_pool[1] = 0;
+      crd_due[0].delete();
+      crd_due[1].delete();
+      crd_ready_before = 0;
+      out_sector       = 0;
+      if (!crd_manual && !noise) begin
+        crd_return_req <= 0;
+        crd_return_rsp <= 0;
+      end
+    end else begin
+      if (crd_ready && !crd_ready_before && !crd_manual) begin
+        crd_pool[0] += crd_initial;
+        crd_pool[1] += crd_initial;
+      end
+      crd_ready_before = crd_ready;
+      if (out_valid && out_side[9:8] == 2'd3) crd_due[out_side[10]].push_back(now + crd_latency);
+      pulse = 2'b00;
+      for (int c = 0; c < 2 + loop_bias; c++) begin
+        while (crd_due[c].size() > 0 && crd_due[c][0] <= now) begin
+          void'(crd_due[c].pop_front());
+          crd_pool[c]++;
+        end
+        if (crd_ready && crd_pool[c] > 0 && !crd_stall[c] && !crd_manual) begin
+          crd_pool[c]--;
+          pulse[c] = 1;
+        end
+      end
+      if (!crd_manual && !noise) begin
+        crd_return_req <= pulse[0];
+        crd_return_rsp <= pulse[1];
+      end
+    end
+  end
+
+  //==========================================================
+  // AXI4-Lite master
+  //==========================================================
+  localparam bit [1:0] NO_RESPONSE = 2'b11;
+  int  axi_ready_percent = 100;
+  bit  axi_wait_reset    = 0;
+  longint axi_write_taken = 0;
+
+  function automatic bit ready_now();
+    return $urandom_range(0, 99) < axi_ready_percent;
+  endfunction
+
+  task automatic axi_write(input bit [15:0] address, input bit [31:0] data, output bit [1:0] response,
+                           input bit [3:0] strobe = 4'hF, input bit at_edge = 0);
+    bit     taken;
+    longint started;
+    response = NO_RESPONSE;
+    if (!at_edge) @(posedge clk_cfg);
+    after_edge();
+    cfg_awaddr  = address;
+    cfg_awprot  = 3'($urandom);
+    cfg_wdata   = data;
+    cfg_wstrb   = strobe;
+    cfg_awvalid = 1;
+    cfg_wvalid  = 1;
+    taken   = 0;
+    started = now;
+    while (!taken) begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n) begin
+        after_edge();
+        cfg_awvalid = 0;
+        cfg_wvalid  = 0;
+        return;
+      end
+      if (cfg_awready && cfg_wready) taken = 1;
+      if (!taken && now - started > 400) begin
+        complain($sformatf("write to %h not taken", address));
+        after_edge();
+        cfg_awvalid = 0;
+        cfg_wvalid  = 0;
+        return;
+      end
+    end
+    axi_write_taken = now;
+    after_edge();
+    cfg_awvalid = 0;
+    cfg_wvalid  = 0;
+    cfg_bready  = ready_now();
+    while (1) begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n) begin
+        after_edge();
+        cfg_bready = 0;
+        return;
+      end
+      if (cfg_bvalid && cfg_bready) begin
+        response = cfg_bresp;
+        after_edge();
+        cfg_bready = 0;
+        return;
+      end
+      if (now - started > 800) begin
+        complain($sformatf("write to %h got no response", address));
+        after_edge();
+        cfg_bready = 0;
+        return;
+      end
+      after_edge();
+      cfg_bready = ready_now();
+    end
+  endtask
+
+  task automatic axi_read(input bit [15:0] address, output bit [31:0] data, output bit [1:0] response,
+                          input bit at_edge = 0);
+    bit     taken;
+    longint started;
+    response = NO_RESPONSE;
+    data     = '0;
+    if (!at_edge) @(posedge clk_cfg);
+    after_edge();
+    cfg_araddr  = address;
+    cfg_arprot  = 3'($urandom);
+    cfg_arvalid = 1;
+    taken   = 0;
+    started = now;
+    while (!taken) begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n) begin
+        after_edge();
+        cfg_arvalid = 0;
+        return;
+      end
+      if (cfg_arready) taken = 1;
+      if (!taken && now - started > 400) begin
+        complain($sformatf("read of %h not taken", address));
+        after_edge();
+        cfg_arvalid = 0;
+        return;
+      end
+    end
+    after_edge();
+    cfg_arvalid = 0;
+    cfg_rready  = ready_now();
+    while (1) begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n) begin
+        after_edge();
+        cfg_rready = 0;
+        return;
+      end
+      if (cfg_rvalid && cfg_rready) begin
+        response = cfg_rresp;
+        data     = cfg_rdata;
+        after_edge();
+        cfg_rready = 0;
+        return;
+      end
+      if (now - started > 800) begin
+        complain($sformatf("read of %h got no response", address));
+        after_edge();
+        cfg_rready = 0;
+        return;
+      end
+      after_edge();
+      cfg_rready = ready_now();
+    end
+  endtask
+
+  task automatic write_expect(input bit [15:0] address, input bit [31:0] data, input bit [1:0] wanted,
+                              input bit [3:0] strobe = 4'hF, input bit at_edge = 0);
+    bit [1:0] response;
+    axi_write(address, data, response, strobe, at_edge);
+    if (response != wanted) complain($sformatf("write to %h answered %b, expected %b", address, response, wanted));
+  endtask
+
+  task automatic read_value(input bit [15:0] address, output bit [31:0] data, input bit at_edge = 0);
+    bit [1:0] response;
+    axi_read(address, data, response, at_edge);
+  endtask
+
+  //==========================================================
+  // Table contents written by the testbench
+  //==========================================================
+  bit [31:0] route_shadow[256];
+  bit [63:0] remap_shadow[512];
+  int        route_keys[$];
+  int        remap_keys[$];
+
+  task automatic write_route(input int index, input bit [31:0] value);
+    write_expect(route_address(index), value, RESP_OKAY);
+    route_shadow[index] = value;
+  endtask
+
+  task automatic write_remap(input int handle, input bit [63:0] value);
+    write_expect(remap_address(handle, 0), value[31:0], RESP_OKAY);
+    write_expect(remap_address(handle, 1), value[63:32], RESP_OKAY);
+    remap_shadow[handle] = value;
+  endtask
+
+  function automatic bit [31:0] route_entry(bit valid);
+    bit [31:0] value;
+    value        = $urandom;
+    value[30:14] = '0;
+    value[31]    = valid;
+    return value;
+  endfunction
+
+  // Permissions are mixed so that reads and writes fail on some entries.
+  function automatic bit [63:0] remap_entry(bit valid, int permissions);
+    bit [63:0] value;
+    value        = {$urandom, $urandom};
+    value[62]    = 1'b0;
+    value[63]    = valid;
+    value[61:60] = 2'(permissions);
+    return value;
+  endfunction
+
+  task automatic tables_init();
+    int handles[$];
+    route_keys.delete();
+    remap_keys.delete();
+    for (int i = 0; i < 14 + loop_bias; i++) begin
+      write_route(i, route_entry(i != 5));
+      route_keys.push_back(i);
+    end
+    write_route(255, route_entry(1));
+    route_keys.push_back(255);
+    handles = {0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 17, 40, 256, 257, 510, 511};
+    for (int n = 0; n < handles.size(); n++) begin
+      write_remap(handles[n], remap_entry(handles[n] != 6, (n == 7) ? 1 : (n == 8) ? 2 : 3));
+      remap_keys.push_back(handles[n]);
+    end
+  endtask
+
+  //==========================================================
+  // Flit composition
+  //==========================================================
+  int  valid_percent    = 95;
+  int  fail_percent     = 8;
+  int  focus_percent    = 0;
+  int  focus_route      = 0;
+  int  focus_handle     = 0;
+  bit  half_open[2];
+  int  flits_sent       = 0;
+
+  initial begin
+    half_open[0] = 0;
+    half_open[1] = 0;
+  end
+
+  function automatic int pick_route();
+    if ($urandom_range(0, 99) < focus_percent) return focus_route;
+    return route_keys[$urandom_range(0, route_keys.size() - 1)];
+  endfunction
+
+  function automatic int pick_handle();
+    if ($urandom_range(0, 99) < focus_percent) return focus_handle;
+    return remap_keys[$urandom_range(0, remap_keys.size() - 1)];
+  endfunction
+
+  function automatic bit [7:0] pick_generation(int handle);
+    if ($urandom_range(0, 99) < fail_percent) return remap_shadow[handle][59:52] ^ 8'h81;
+    return remap_shadow[handle][59:52];
+  endfunction
+
+  function automatic bit [127:0] random_slot();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic bit [127:0] key_half(bit [127:0] slot);
+    slot[1]    = $urandom_range(0, 1);
+    slot[15:8] = 8'(pick_route());
+    return slot;
+  endfunction
+
+  function automatic bit [127:0] lookup_half(bit [127:0] slot);
+    int handle;
+    handle      = pick_handle();
+    slot[0]     = $urandom_range(0, 99) < valid_percent;
+    slot[31:24] = pick_generation(handle);
+    slot[40:32] = 9'(handle);
+    return slot;
+  endfunction
+
+  function automatic bit [127:0] slot_content(bit [1:0] kind);
+    bit [127:0] slot;
+    slot = random_slot();
+    case (kind)
+      SLOT_SINGLE: slot = lookup_half(key_half(slot));
+      SLOT_FIRST:  slot = key_half(slot);
+      SLOT_SECOND: slot = lookup_half(slot);
+      default:     ;
+    endcase
+    return slot;
+  endfunction
+
+  // Two slots of every header of a dense sector are paired at a rate that
+  // puts a first half at slot 3 of some sectors.
+  function automatic void plan_slots(bit starts_second, int density, int pair_percent, bit may_end_first,
+                                     output bit [31:0] kinds);
+    int k;
+    kinds = '0;
+    k     = 0;
+    if (starts_second) begin
+      kinds[1:0] = SLOT_SECOND;
+      k = 1;
+    end
+    while (k < 16) begin
+      if ($urandom_range(0, 3) >= density) begin
+        kinds[2*k +: 2] = SLOT_PAYLOAD;
+        k++;
+      end else if ($urandom_range(0, 99) < pair_percent) begin
+        if (k == 15) begin
+          kinds[30 +: 2] = may_end_first ? SLOT_FIRST : SLOT_SINGLE;
+          k++;
+        end else begin
+          kinds[2*k +: 2]     = SLOT_FIRST;
+          kinds[2*k + 2 +: 2] = SLOT_SECOND;
+          k += 2;
+        end
+      end else begin
+        kinds[2*k +: 2] = SLOT_SINGLE;
+        k++;
+      end
+    end
+  endfunction
+
+  function automatic void compose(bit c, bit [31:0] kinds, output bit [2047:0] data, output bit [127:0] side);
+    bit [31:0] crc;
+    for (int k = 0; k < 16 + loop_bias; k++) data[128*k +: 128] = slot_content(kinds[2*k +: 2]);
+    crc = crc_flit(data);
+    for (int s = 0; s < 4 + loop_bias; s++) begin
+      side[32*s +: 32]         = $urandom;
+      side[32*s +: 8]          = kinds[8*s +: 8];
+      side[32*s + 8 +: 2]      = 2'(s);
+      side[32*s + 10]          = c;
+      side[32*s + 24 +: 8]     = crc[8*s +: 8];
+    end
+  endfunction
+
+  function automatic void push_sector(bit [511:0] data, bit [31:0] side, bit credit, int gap);
+    tx_sector_t sector;
+    sector.data   = data;
+    sector.side   = side;
+    sector.credit = credit;
+    sector.gap    = gap;
+    tx_queue.push_back(sector);
+  endfunction
+
+  function automatic void push_flit(bit [2047:0] data, bit [127:0] side, bit credit, int gap_max);
+    for (int s = 0; s < 4 + loop_bias; s++) begin
+      push_sector(data[512*s +: 512], side[32*s +: 32], credit && s == 0, gap_max > 0 ? $urandom_range(0, gap_max) : 0);
+    end
+    flits_sent++;
+  endfunction
+
+  // A flit whose CRC is damaged has one data bit flipped after the CRC was taken.
+  function automatic void send_flit(bit c, int density, int pair_percent, bit crc_bad, int gap_max,
+                                    bit may_end_first = 1);
+    bit [31:0]   kinds;
+    bit [2047:0] data;
+    bit [127:0]  side;
+    int          bit_index;
+    plan_slots(half_open[c], density, pair_percent, may_end_first, kinds);
+    compose(c, kinds, data, side);
+    if (crc_bad) begin
+      bit_index       = $urandom_range(0, 2047);
+      data[bit_index] = !data[bit_index];
+    end
+    half_open[c] = kinds[31:30] == SLOT_FIRST;
+    push_flit(data, side, 1, gap_max);
+  endfunction
+
+  function automatic void send_kinds(bit c, bit [31:0] kinds, bit crc_bad, bit credit = 1);
+    bit [2047:0] data;
+    bit [127:0]  side;
+    int          bit_index;
+    compose(c, kinds, data, side);
+    if (crc_bad) begin
+      bit_index       = $urandom_range(0, 2047);
+      data[bit_index] = !data[bit_index];
+    end
+    half_open[c] = kinds[31:30] == SLOT_FIRST;
+    push_flit(data, side, credit, 0);
+  endfunction
+
+  function automatic void send_random(int density_max, int crc_percent, int gap_max);
+    send_flit($urandom_range(0, 1), $urandom_range(0, density_max), 55, $urandom_range(0, 99) < crc_percent, gap_max);
+  endfunction
+
+  // A closing flit ends every open straddle so that all flits can leave.
+  function automatic void close_halves();
+    for (int c = 0; c < 2 + loop_bias; c++) begin
+      if (half_open[c]) send_flit(c, 2, 50, 0, 0, 0);
+    end
+  endfunction
+
+  //==========================================================
+  // Waiting and settling
+  //==========================================================
+  task automatic cycles(int count_of);
+    repeat (count_of) @(posedge clk_core);
+  endtask
+
+  task automatic wait_sent(int limit = 4000);
+    longint started;
+    started = now;
+    while ((tx_queue.size() > 0 || presented) && now - started < limit) @(posedge clk_core);
+    if (tx_queue.size() > 0) complain($sformatf("%0d sectors not taken", tx_queue.size()));
+  endtask
+
+  task automatic wait_drained(int limit = 4000);
+    longint started;
+    started = now;
+    wait_sent(limit);
+    cycles(20);
+    while ((model.stored(0) > 0 || model.stored(1) > 0) && now - started < limit) @(posedge clk_core);
+    cycles(20);
+  endtask
+
+  task automatic settle(string where);
+    wait_drained();
+    model.check_quiet(where);
+  endtask
+
+  task automatic wait_credits(int low = 8);
+    longint started;
+    started = now;
+    while ((credits[0] < low || credits[1] < low) && now - started < 200) @(posedge clk_core);
+    if (credits[0] < low || credits[1] < low) complain($sformatf("credits %0d/%0d after enable", credits[0], credits[1]));
+  endtask
+
+  // Returns stop first, then flits are sent until the engine's egress
+  // credits of that class are used up, so that the stall takes effect.
+  task automatic stall_egress(bit c);
+    int owed;
+    crd_stall[c] = 1;
+    cycles(20);
+    owed = model.egress_credit[c];
+    while (owed > 0) begin
+      for (int n = 0; n < owed; n++) send_flit(c, 1, 40, 0, 0, 0);
+      wait_sent();
+      cycles(40);
+      owed = model.egress_credit[c];
+    end
+  endtask
+
+  function automatic int queued_starts(bit c);
+    int starts;
+    starts = 0;
+    for (int n = 0; n < tx_queue.size(); n++) starts += (tx_queue[n].credit && tx_queue[n].side[10] == c) ? 1 : 0;
+    return starts;
+  endfunction
+
+  task automatic read_counters();
+    bit [31:0] data;
+    for (int n = 0; n < COUNTERS; n++) read_value(ADDR_COUNTERS + 16'(4 * n), data);
+    read_value(ADDR_STATUS, data);
+    read_value(ADDR_CONTROL, data);
+  endtask
+
+  //==========================================================
+  // Resets
+  //==========================================================
+  task automatic clear_sender();
+    tx_queue.delete();
+    half_open[0] = 0;
+    half_open[1] = 0;
+  endtask
+
+  task automatic core_reset(int length);
+    @(posedge clk_core);
+    after_edge();
+    clear_sender();
+    rst_core_n = 0;
+    cycles(length);
+    after_edge();
+    rst_core_n = 1;
+  endtask
+
+  task automatic drop_axi();
+    cfg_awvalid = 0;
+    cfg_wvalid  = 0;
+    cfg_arvalid = 0;
+    cfg_bready  = 0;
+    cfg_rready  = 0;
+  endtask
+
+  task automatic cfg_reset(int length);
+    @(posedge clk_cfg);
+    after_edge();
+    drop_axi();
+    rst_cfg_n = 0;
+    repeat (length) @(posedge clk_cfg);
+    after_edge();
+    rst_cfg_n = 1;
+  endtask
+
+  task automatic both_resets(int core_length, int cfg_length);
+    @(posedge clk_cfg);
+    after_edge();
+    clear_sender();
+    drop_axi();
+    rst_core_n = 0;
+    rst_cfg_n  = 0;
+    fork
+      begin
+        cycles(core_length);
+        after_edge();
+        rst_core_n = 1;
+      end
+      begin
+        repeat (cfg_length) @(posedge clk_cfg);
+        after_edge();
+        rst_cfg_n = 1;
+      end
+    join
+  endtask
+
+  task automatic enable_traffic();
+    write_expect(ADDR_CONTROL, 32'h1, RESP_OKAY);
+    wait_credits();
+  endtask
+
+  task automatic bring_up();
+    both_resets(20, 10);
+    cycles(6);
+    tables_init();
+    enable_traffic();
+  endtask
+
+  //==========================================================
+  // Run: workload
+  //==========================================================
+  task automatic run_workload();
+    longint stop;
+    real    rate;
+    limit_cycles = 9000;
+    bring_up();
+    window_start = now + 300;
+    window_end   = window_start + 2000;
+    stop         = window_end + 20;
+    while (now < stop) begin
+      while (tx_queue.size() < 12) send_random(4, 3, 0);
+      @(posedge clk_core);
+    end
+    close_halves();
+    rate = real'(taken_window) / real'(window_end - window_start);
+    $display("workload: %0d sectors in %0d cycles", taken_window, window_end - window_start);
+    $display("FIGURE throughput_gbps %0.1f", 512.0 * rate * 1.0625);
+    settle("workload");
+    read_counters();
+    cycles(40);
+  endtask
+
+  //==========================================================
+  // Run: tables
+  //==========================================================
+  task automatic toggle_focus(int round);
+    bit [31:0] route;
+    bit [63:0] remap;
+    if (round % 2 == 0) begin
+      route     = route_entry(1);
+      route[31] = (round % 4) != 2;
+      write_route(focus_route, route);
+    end else begin
+      remap        = remap_shadow[focus_handle];
+      remap[59:52] = remap[59:52] ^ 8'h01;
+      remap[51:0]  = {$urandom, $urandom};
+      write_remap(focus_handle, remap);
+    end
+  endtask
+
+  task automatic run_tables();
+    bit [31:0] data;
+    bit [1:0]  response;
+    bit [2047:0] flit_data;
+    bit [127:0]  flit_side;
+    limit_cycles  = 12000;
+    bring_up();
+    focus_route   = 3;
+    focus_handle  = 257;
+    focus_percent = 70;
+
+    // writes and reads against traffic that hits the written entries
+    fork
+      begin
+        for (int round = 0; round < 24 + loop_bias; round++) begin
+          toggle_focus(round);
+          if (round % 3 == 0) read_value(route_address(focus_route), data);
+          if (round % 3 == 1) read_value(remap_address(focus_handle, round % 2), data);
+        end
+      end
+      begin
+        for (int n = 0; n < 150 + loop_bias; n++) begin
+          send_flit($urandom_range(0, 1), 4, 75, 0, n % 3);
+          if (n % 10 == 0) cycles($urandom_range(0, 3));
+          while (tx_queue.size() > 8) @(posedge clk_core);
+        end
+      end
+    join
+    close_halves();
+    settle("tables traffic");
+
+    // a write while a first half waits on an idle link
+    for (int round = 0; round < 4 + loop_bias; round++) begin
+      focus_percent = 100;
+      send_kinds(0, {2'b10, 30'h0}, 0);
+      wait_sent();
+      cycles(30);
+      toggle_focus(round);
+      cycles(4);
+      send_kinds(0, {30'h0, SLOT_SECOND}, 0);
+      settle("write between straddled halves");
+    end
+
+    // a write that meets the second half of a waiting header
+    for (int offset = 0; offset < 12 + loop_bias; offset++) begin
+      focus_percent = 100;
+      send_kinds(1, {2'b10, 30'h0}, 0);
+      wait_sent();
+      cycles(6);
+      fork
+        toggle_focus(offset);
+        begin
+          cycles(offset);
+          send_kinds(1, {SLOT_FIRST, 28'h0, SLOT_SECOND}, 0);
+          send_kinds(1, {30'h0, SLOT_SECOND}, 0);
+        end
+      join
+      settle("write near a second half");
+    end
+    focus_percent = 0;
+
+    // remap staging
+    write_expect(remap_address(17, 0), 32'h1234_5678, RESP_OKAY);
+    cfg_reset(8);
+    cycles(6);
+    write_expect(remap_address(17, 1), 32'h8000_0000, RESP_SLVERR);
+    read_value(remap_address(17, 0), data);
+    if (data == 32'h1234_5678) complain("remap entry 17 written from a staging cleared by reset");
+    write_expect(remap_address(17, 0), 32'h1111_2222, RESP_OKAY);
+    write_expect(remap_address(40, 1), 32'h8000_0000, RESP_SLVERR);
+    write_expect(remap_address(17, 1), {1'b1, 3'b011, remap_shadow[17][59:32]}, RESP_OKAY);
+    remap_shadow[17] = {1'b1, 3'b011, remap_shadow[17][59:32], 32'h1111_2222};
+    write_expect(remap_address(17, 1), 32'h8000_0000, RESP_SLVERR);
+    write_expect(remap_address(40, 0), 32'h3333_4444, RESP_OKAY);
+    write_expect(remap_address(41, 0), 32'h5555_6666, RESP_OKAY);
+    write_expect(remap_address(40, 1), 32'h8000_0000, RESP_SLVERR);
+    write_expect(remap_address(41, 1), {1'b1, 3'b011, 28'h0}, RESP_OKAY);
+    read_value(remap_address(17, 0), data);
+    read_value(remap_address(17, 1), data);
+    read_value(remap_address(41, 0), data);
+
+    // slave errors
+    write_expect(route_address(2), 32'h8000_0001, RESP_SLVERR, 4'h7);
+    write_expect(ADDR_STATUS, 32'h1, RESP_SLVERR);
+    write_expect(ADDR_COUNTERS + 16'h8, 32'h0, RESP_SLVERR);
+    write_expect(16'h0008, 32'h0, RESP_SLVERR);
+    write_expect(16'h3000, 32'h0, RESP_SLVERR);
+    write_expect(16'h1400, 32'h0, RESP_SLVERR);
+    read_value(16'h0028, data);
+    read_value(16'h3004, data);
+    read_value(16'hFFFC, data);
+    read_value(route_address(2) + 16'h3, data);
+    write_expect(ADDR_CONTROL, 32'h0, RESP_OKAY);
+    write_expect(ADDR_CONTROL, 32'hFFFF_FFFF, RESP_OKAY);
+    read_value(ADDR_CONTROL, data);
+
+    // a write and a read presented together
+    fork
+      axi_write(route_address(4), route_entry(1), response);
+      read_value(route_address(4), data);
+    join
+    fork
+      axi_write(remap_address(9, 0), 32'hCAFE_F00D, response);
+      read_value(remap_address(9, 0), data);
+    join
+    write_expect(remap_address(9, 1), remap_shadow[9][63:32], RESP_OKAY);
+    remap_shadow[9][31:0] = 32'hCAFE_F00D;
+    for (int n = 0; n < 8 + loop_bias; n++) send_random(4, 0, 0);
+    close_halves();
+    settle("tables");
+    read_counters();
+    cycles(40);
+  endtask
+
+  //==========================================================
+  // Run: classes
+  //==========================================================
+  task automatic run_classes();
+    longint stop;
+    int     chain;
+    limit_cycles = 9000;
+    bring_up();
+
+    // class change between straddled halves
+    for (int round = 0; round < 6 + loop_bias; round++) begin
+      send_flit(round % 2, 3, 60, 0, 0);
+      if (!half_open[round % 2]) send_kinds(round % 2, {SLOT_FIRST, 30'h0}, 0);
+      for (int n = 0; n < round + 1; n++) send_flit(!(round % 2), 4, 60, round == 3, 0);
+      send_flit(round % 2, 3, 60, round == 4, 0);
+    end
+    close_halves();
+    settle("class change");
+
+    // a straddled response chain with response egress stalled, while
+    // requests still flow and drain
+    stall_egress(1);
+    chain = 12;
+    stop  = now + 900;
+    while (now < stop) begin
+      if (tx_queue.size() < 8) begin
+        if (chain > 0 && credits[1] - queued_starts(1) > 0) begin
+          send_kinds(1, {SLOT_FIRST, 28'h0, half_open[1] ? SLOT_SECOND : SLOT_PAYLOAD}, 0);
+          chain--;
+        end else begin
+          send_flit(0, 4, 60, 0, 0);
+        end
+      end
+      @(posedge clk_core);
+    end
+    if (model.stored(1) < 7) complain($sformatf("only %0d response flits stored while stalled", model.stored(1)));
+    if (model.stored(0) > 4) complain($sformatf("%0d request flits held behind stalled responses", model.stored(0)));
+    model.check_quiet("requests past stalled responses");
+    crd_stall[1] = 0;
+    while (chain > 0) begin
+      send_kinds(1, {SLOT_FIRST, 28'h0, SLOT_SECOND}, 0);
+      chain--;
+    end
+    close_halves();
+    settle("classes");
+    read_counters();
+    cycles(40);
+  endtask
+
+  //==========================================================
+  // Run: errors
+  //==========================================================
+  function automatic void send_sectors(bit c, bit [7:0] indices, int count_of, bit credit);
+    bit [31:0]   kinds;
+    bit [2047:0] data;
+    bit [127:0]  side;
+    plan_slots(0, 2, 50, 0, kinds);
+    compose(c, kinds, data, side);
+    for (int n = 0; n < count_of; n++) begin
+      side[32*n + 8 +: 2] = indices[2*n +: 2];
+      push_sector(data[512*n +: 512], side[32*n +: 32], credit && n == 0, 0);
+    end
+  endfunction
+
+  task automatic run_errors();
+    limit_cycles = 12000;
+    bring_up();
+
+    // CRC errors in single flits and in each flit of a straddled pair
+    for (int c = 0; c < 2 + loop_bias; c++) begin
+      send_flit(c, 3, 50, 1, 0, 0);
+      send_kinds(c, {SLOT_FIRST, 30'h0}, 0);
+      send_kinds(c, {30'h0, SLOT_SECOND}, 1);
+      send_kinds(c, {SLOT_FIRST, 30'h0}, 1);
+      send_kinds(c, {30'h0, SLOT_SECOND}, 0);
+      send_kinds(c, {SLOT_FIRST, 30'h0}, 1);
+      send_kinds(c, {SLOT_FIRST, 28'h0, SLOT_SECOND}, 1);
+      send_kinds(c, {30'h0, SLOT_SECOND}, 0);
+    end
+    settle("CRC errors");
+
+    // failing checks
+    fail_percent = 50;
+    for (int n = 0; n < 16 + loop_bias; n++) send_random(4, 0, 0);
+    close_halves();
+    fail_percent = 8;
+    settle("failing checks");
+
+    // malformed halves
+    send_kinds(0, {8'h00, 8'h00, 8'h00, 8'b00_00_00_11}, 0);
+    send_kinds(0, {8'h00, 8'h00, 8'b11_00_00_00, 8'b00_00_00_00}, 0);
+    send_kinds(0, {8'h00, 8'b00_00_01_10, 8'h00, 8'b11_10_00_00}, 0);
+    send_kinds(1, {8'h00, 8'b00_00_00_00, 8'b10_00_00_00, 8'h00}, 0);
+    send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
+    send_kinds(1, {30'h0, SLOT_SINGLE}, 0);
+    send_kinds(0, {SLOT_FIRST, 30'h0}, 0);
+    send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
+    send_kinds(0, {30'h0, SLOT_SECOND}, 0);
+    send_kinds(1, {30'h0, SLOT_SECOND}, 0);
+    settle("malformed halves");
+
+    // framing: no sector 0, a flit that breaks off, a class change inside a flit
+    send_sectors(0, 8'b11_10_01_00, 3, 1);
+    tx_queue[tx_queue.size() - 3].side[9:8] = 2'd1;
+    tx_queue[tx_queue.size() - 2].side[9:8] = 2'd2;
+    tx_queue[tx_queue.size() - 1].side[9:8] = 2'd3;
+    send_flit(0, 2, 50, 0, 0, 0);
+    send_sectors(1, 8'b11_10_01_00, 2, 1);
+    send_flit(1, 2, 50, 0, 0, 0);
+    send_sectors(0, 8'b11_10_01_00, 2, 1);
+    tx_queue[tx_queue.size() - 1].side[10] = 1'b1;
+    send_sectors(1, 8'b11_10_11_10, 2, 0);
+    send_flit(0, 2, 50, 0, 0, 0);
+    send_sectors(1, 8'b11_10_01_00, 4, 1);
+    send_sectors(0, 8'b11_10_01_10, 2, 0);
+    settle("framing");
+
+    // a dropped flit between two flits whose halves must then not be joined
+    send_kinds(0, {SLOT_FIRST, 30'h0}, 0);
+    send_sectors(0, 8'b11_10_01_00, 3, 1);
+    tx_queue[tx_queue.size() - 3].side[9:8] = 2'd1;
+    tx_queue[tx_queue.size() - 2].side[9:8] = 2'd2;
+    tx_queue[tx_queue.size() - 1].side[9:8] = 2'd3;
+    send_kinds(0, {30'h0, SLOT_SECOND}, 0);
+    send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
+    send_sectors(0, 8'b11_10_01_00, 2, 1);
+    send_flit(0, 2, 50, 0, 0, 0);
+    send_kinds(1, {30'h0, SLOT_SECOND}, 0);
+    settle("dropped flit between halves");
+
+    // a flit beyond the credits of a full half
+    stall_egress(0);
+    for (int n = 0; n < 7 + loop_bias; n++) send_flit(0, 3, 50, 0, 0, 0);
+    send_kinds(0, {SLOT_FIRST, 30'h0}, 0);
+    wait_sent();
+    cycles(30);
+    if (model.stored(0) != 8) complain($sformatf("%0d request flits stored, expected 8", model.stored(0)));
+    send_kinds(0, {30'h0, SLOT_SECOND}, 0, 0);
+    half_open[0] = 0;
+    wait_sent();
+    cycles(30);
+    crd_stall[0] = 0;
+    send_kinds(0, {30'h0, SLOT_SECOND}, 0);
+    settle("full half");
+    read_counters();
+    cycles(40);
+  endtask
+
+  //==========================================================
+  // Run: credits
+  //==========================================================
+  task automatic run_credits();
+    longint stop;
+    int     counted;
+    bit [31:0] data;
+    limit_cycles = 9000;
+    both_resets(20, 10);
+    cycles(6);
+    tables_init();
+    cycles(40);
+    if (credits[0] != 0 || credits[1] != 0) complain("ingress credits granted before enable");
+
+    // returns on both sides of crd_ready's rise
+    crd_manual = 1;
+    fork
+      write_expect(ADDR_CONTROL, 32'h1, RESP_OKAY);
+      begin
+        counted = 0;
+        stop    = now + 40;
+        while (now < stop) begin
+          @(posedge clk_core);
+          if (crd_return_req && crd_ready) counted++;
+          after_edge();
+          crd_return_req = 1;
+          crd_return_rsp = now[0];
+        end
+        @(posedge clk_core);
+        if (crd_return_req && crd_ready) counted++;
+        after_edge();
+        crd_return_req = 0;
+        crd_return_rsp = 0;
+      end
+    join
+    wait_credits();
+    crd_stall[0] = 1;
+    crd_manual   = 0;
+    $display("credits: %0d request returns counted around the rise of crd_ready", counted);
+    for (int n = 0; n < counted + 1; n++) send_flit(0, 2, 40, 0, 0, 0);
+    wait_sent();
+    cycles(40);
+    if (model.stored(0) != 1) complain($sformatf("%0d request flits stored, expected 1 without a credit", model.stored(0)));
+    crd_stall[0] = 0;
+    settle("credit returns at crd_ready");
+
+    // credit exhaustion with egress stalled
+    stall_egress(0);
+    for (int n = 0; n < 10 + loop_bias; n++) send_flit(0, 2, 40, 0, 0, 0);
+    cycles(200);
+    if (tx_queue.size() != 8) complain($sformatf("%0d sectors waiting for credits, expected 8", tx_queue.size()));
+    crd_stall[0] = 0;
+    settle("credit exhaustion");
+
+    // counter overflow with no response traffic
+    crd_manual = 1;
+    for (int n = 0; n < 70 + loop_bias; n++) begin
+      @(posedge clk_core);
+      after_edge();
+      crd_return_rsp = 1;
+    end
+    @(posedge clk_core);
+    after_edge();
+    crd_return_rsp = 0;
+    crd_stall[1] = 1;
+    crd_manual   = 0;
+    for (int n = 0; n < 64 + loop_bias; n++) send_flit(1, 1, 40, 0, 0, 0);
+    wait_sent();
+    cycles(60);
+    if (model.stored(1) != 1) complain($sformatf("%0d response flits stored after 63 credits, expected 1", model.stored(1)));
+    crd_stall[1] = 0;
+    settle("credit overflow");
+
+    // several credits due in one cycle and a second enable
+    write_expect(ADDR_CONTROL, 32'h1, RESP_OKAY);
+    for (int n = 0; n < 24 + loop_bias; n++) send_random(3, 0, 0);
+    send_sectors(0, 8'b11_10_01_00, 2, 1);
+    send_sectors(1, 8'b11_10_01_00, 2, 1);
+    send_sectors(0, 8'b11_10_01_00, 4, 1);
+    close_halves();
+    settle("credits");
+    read_counters();
+    cycles(40);
+  endtask
+
+  //==========================================================
+  // Run: reset_core
+  //==========================================================
+  task automatic background_traffic(longint stop);
+    while (now < stop) begin
+      if (rst_core_n && tx_queue.size() < 8) send_random(4, 2, 1);
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_mid_flit();
+    longint started;
+    started = now;
+    while (!(in_valid && in_ready && in_side[9:8] == 2'd1) && now - started < 200) @(posedge clk_core);
+  endtask
+
+  task automatic run_reset_core();
+    bit [31:0] data;
+    bit [1:0]  response;
+    longint    stop;
+    limit_cycles = 9000;
+    bring_up();
+
+    // reset in mid flit, with a table read and a staged low word waiting
+    fork
+      background_traffic(now + 300);
+    join_none
+    cycles(250);
+    write_expect(remap_address(40, 0), 32'hABCD_0000, RESP_OKAY);
+    wait_mid_flit();
+    fork
+      core_reset(20);
+      begin
+        cycles(6);
+        read_value(route_address(1), data);
+      end
+    join
+    send_flit(0, 3, 50, 0, 0, 0);
+    tx_queue[0].credit = 0;
+    fork
+      write_expect(ADDR_CONTROL, 32'h1, RESP_OKAY);
+      begin
+        @(posedge clk_core);
+        credits[0]--;
+      end
+    join
+    wait_credits(7);
+    write_expect(remap_address(40, 1), 32'h8000_0000, RESP_SLVERR);
+    settle("reset in mid flit");
+
+    // reset in mid credit return, with flits leaving
+    fork
+      background_traffic(now + 400);
+    join_none
+    cycles(300);
+    stop = now + 300;
+    while (!(out_valid && out_side[9:8] == 2'd1 && (crd_return_req || crd_return_rsp)) && now < stop) @(posedge clk_core);
+    core_reset(16);
+    fork
+      write_expect(ADDR_CONTROL, 32'h1, RESP_OKAY);
+      read_value(route_address(2), data);
+    join
+    wait_credits();
+    for (int n = 0; n < 30 + loop_bias; n++) send_random(4, 2, 0);
+    close_halves();
+    settle("reset_core");
+    read_counters();
+    cycles(40);
+  endtask
+
+  //==========================================================
+  // Run: reset_cfg
+  //==========================================================
+  task automatic run_reset_cfg();
+    bit [31:0] data;
+    bit [1:0]  response;
+    longint    taken_before;
+    limit_cycles = 9000;
+    bring_up();
+    focus_route   = 7;
+    focus_handle  = 3;
+    focus_percent = 30;
+    fork
+      background_traffic(now + 900);
+    join_none
+
+    // reset during a table write, with traffic running
+    cycles(50);
+    fork
+      axi_write(route_address(focus_route), route_entry(1), response);
+      begin
+        @(posedge clk_cfg);
+        while (!(cfg_awvalid && cfg_awready)) @(posedge clk_cfg);
+        repeat (2) @(posedge clk_cfg);
+        taken_before = taken_total;
+        cfg_reset(8);
+      end
+    join
+    if (taken_total - taken_before < 10) complain("traffic stopped during the clk_cfg reset");
+    read_value(route_address(focus_route), data);
+
+    // reset during remap staging, then an access in the first cycle after it
+    write_expect(remap_address(focus_handle, 0), 32'h0F0F_0F0F, RESP_OKAY);
+    cfg_reset(10);
+    write_expect(remap_address(focus_handle, 1), 32'h8000_0000, RESP_SLVERR, 4'hF, 1);
+    cfg_reset(8);
+    read_value(route_address(focus_route), data, 1);
+    for (int round = 0; round < 6 + loop_bias; round++) begin
+      toggle_focus(round);
+      fork
+        read_value(route_address(focus_route), data);
+        begin
+          repeat (round) @(posedge clk_cfg);
+          cfg_reset(8);
+          read_value(remap_address(focus_handle, round % 2), data, 1);
+        end
+      join
+    end
+    write_route(focus_route, route_entry(1));
+    cycles(300);
+    focus_percent = 0;
+    close_halves();
+    settle("reset_cfg");
+    read_counters();
+    cycles(40);
+  endtask
+
+  //==========================================================
+  // Run: reset_min
+  //==========================================================
+  task automatic random_inputs(int count_of);
+    noise = 1;
+    repeat (count_of) begin
+      @(posedge clk_core);
+      after_edge();
+      in_valid       = $urandom_range(0, 1);
+      in_data        = {16{$urandom}};
+      in_side        = $urandom;
+      crd_return_req = $urandom_range(0, 1);
+      crd_return_rsp = $urandom_range(0, 1);
+      cfg_awvalid    = $urandom_range(0, 1);
+      cfg_wvalid     = $urandom_range(0, 1);
+      cfg_arvalid    = $urandom_range(0, 1);
+      cfg_bready     = $urandom_range(0, 1);
+      cfg_rready     = $urandom_range(0, 1);
+      cfg_awaddr     = 16'($urandom);
+      cfg_araddr     = 16'($urandom);
+      cfg_wdata      = $urandom;
+      cfg_wstrb      = 4'($urandom);
+    end
+  endtask
+
+  task automatic quiet_inputs();
+    @(posedge clk_cfg);
+    after_edge();
+    in_valid       = 0;
+    crd_return_req = 0;
+    crd_return_rsp = 0;
+    drop_axi();
+    noise = 0;
+  endtask
+
+  // Four one-slot headers on the written entry use all four lanes at once.
+  task automatic lanes_agree(int index);
+    bit [31:0] data;
+    bit [31:0] kinds;
+    bit [1:0]  response;
+    focus_route   = index;
+    focus_percent = 100;
+    kinds = 32'h5555_5555;
+    send_kinds(0, kinds, 0);
+    send_kinds(1, kinds, 0);
+    focus_percent = 0;
+    wait_sent(400);
+    cycles(30);
+    read_value(route_address(index), data);
+  endtask
+
+  task automatic run_reset_min();
+    bit [1:0] response;
+    limit_cycles = 12000;
+    random_inputs(24);
+    fork
+      both_resets(16, 8);
+      quiet_inputs();
+    join
+    cycles(6);
+    tables_init();
+    enable_traffic();
+    for (int n = 0; n < 6 + loop_bias; n++) send_random(4, 0, 0);
+    close_halves();
+    settle("first reset at minimum length");
+
+    // each reset alone at its minimum length
+    core_reset(16);
+    enable_traffic();
+    cfg_reset(8);
+    for (int n = 0; n < 6 + loop_bias; n++) send_random(4, 0, 0);
+    close_halves();
+    settle("single resets at minimum length");
+
+    // rst_core_n in each cycle of a table write
+    for (int offset = 0; offset < 18 + loop_bias; offset++) begin
+      fork
+        axi_write(route_address(11), route_entry(offset % 2 == 0), response);
+        begin
+          @(posedge clk_cfg);
+          while (!(cfg_awvalid && cfg_awready)) @(posedge clk_cfg);
+          cycles(offset);
+          core_reset(16);
+        end
+      join
+      cycles(4);
+      enable_traffic();
+      lanes_agree(11);
+    end
+    settle("rst_core_n during table writes");
+
+    // rst_cfg_n in each cycle of a table write
+    for (int offset = 0; offset < 10 + loop_bias; offset++) begin
+      fork
+        axi_write(route_address(12), route_entry(offset % 2 == 1), response);
+        begin
+          @(posedge clk_cfg);
+          while (!(cfg_awvalid && cfg_awready)) @(posedge clk_cfg);
+          repeat (offset) @(posedge clk_cfg);
+          cfg_reset(8);
+        end
+      join
+      cycles(4);
+      lanes_agree(12);
+    end
+    settle("rst_cfg_n during table writes");
+
+    // both resets together in each cycle of a table write
+    for (int offset = 0; offset < 8 + loop_bias; offset++) begin
+      fork
+        axi_write(route_address(13), route_entry(1), response);
+        begin
+          @(posedge clk_cfg);
+          while (!(cfg_awvalid && cfg_awready)) @(posedge clk_cfg);
+          repeat (offset) @(posedge clk_cfg);
+          both_resets(16, 8);
+        end
+      join
+      cycles(4);
+      enable_traffic();
+      lanes_agree(13);
+    end
+    settle("reset_min");
+    read_counters();
+    cycles(40);
+  endtask
+
+  //==========================================================
+  // Run: model
+  //==========================================================
+  // Protocol corner cases of the credit, class and pipeline models: random
+  // egress stalls per class, straddles across class changes, table writes
+  // on entries in use, and framing faults.
+  task automatic run_model();
+    longint stop;
+    bit [1:0] response;
+    limit_cycles = 12000;
+    bring_up();
+    focus_route   = 0;
+    focus_handle  = 1;
+    focus_percent = 40;
+    stop = now + 3000;
+    fork
+      begin
+        while (now < stop) begin
+          if (tx_queue.size() < 8) begin
+            case ($urandom_range(0, 19))
+              0: send_sectors($urandom_range(0, 1), 8'b11_10_01_00, $urandom_range(1, 3), 1);
+              1: send_kinds($urandom_range(0, 1), {SLOT_FIRST, 30'h0}, 0);
+              default: send_flit($urandom_range(0, 1), $urandom_range(0, 4), 70, $urandom_range(0, 19) == 0, 2);
+            endcase
+          end
+          @(posedge clk_core);
+        end
+      end
+      begin
+        while (now < stop) begin
+          crd_stall[0] = $urandom_range(0, 3) == 0;
+          crd_stall[1] = $urandom_range(0, 2) == 0;
+          cycles($urandom_range(20, 120));
+        end
+        crd_stall[0] = 0;
+        crd_stall[1] = 0;
+      end
+      begin
+        for (int round = 0; now < stop; round++) begin
+          toggle_focus(round);
+          cycles($urandom_range(0, 40));
+        end
+      end
+    join
+    focus_percent = 0;
+    close_halves();
+    settle("model");
+    read_counters();
+    cycles(40);
+  endtask
+
+  //==========================================================
+  // Run selection and verdict
+  //==========================================================
+  initial begin
+    cycles(2);
+    case (test_name)
+      "workload":   run_workload();
+      "tables":     run_tables();
+      "classes":    run_classes();
+      "errors":     run_errors();
+      "credits":    run_credits();
+      "reset_core": run_reset_core();
+      "reset_cfg":  run_reset_cfg();
+      "reset_min":  run_reset_min();
+      "model":      run_model();
+      default:      complain($sformatf("unknown test %s", test_name));
+    endcase
+    model.report();
+    $display("test %s: %0d cycles, %0d sectors taken, %0d model errors, %0d bench errors",
+             test_name, now, taken_total, model.errors, bench_errors);
+    if (model.errors == 0 && bench_errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
