@@ -129,9 +129,10 @@ module hte_egress (
     end
   end
 
-  // loaded only in the cycle after a buffer read
+  // loaded only in the cycle after a buffer read, and never in reset,
+  // because out_data and out_side must hold while out_valid is low
   always @(posedge clk) begin
-    if (returning) begin
+    if (returning & ~reset) begin
       sector_data <= read_data;
       sector_side <= read_side;
     end

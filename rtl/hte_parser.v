@@ -96,7 +96,7 @@ module hte_parser #(
   //========================================================
 
   reg        flit_active;
-  reg        flit_broken;
+  reg        run_aborted;
   reg        flit_full;
   reg        flit_class;
   reg  [1:0] next_index;
@@ -107,9 +107,9 @@ module hte_parser #(
   wire [1:0] flit_hot = {flit_class, ~flit_class};
 
   wire parse          = sector_valid;
-  wire in_sequence    = flit_active & ~flit_broken & (sector_index == next_index) & (sector_class == flit_class);
+  wire in_sequence    = flit_active & (sector_index == next_index) & (sector_class == flit_class);
   wire continue_flit  = parse & in_sequence;
-  wire abort_flit     = parse & flit_active & ~in_sequence & ((sector_index == 2'd0) | (sector_class != flit_class));
+  wire abort_flit     = parse & flit_active & ~in_sequence;
   wire start_flit     = parse & ~in_sequence & (sector_index == 2'd0);
   wire framing_drop   = parse & ~in_sequence & (sector_index != 2'd0);
   wire abort_stored   = abort_flit & ~flit_full;
@@ -173,14 +173,14 @@ module hte_parser #(
   always @(posedge clk) begin
     if (reset) begin
       flit_active <= 1'b0;
-      flit_broken <= 1'b0;
+      run_aborted <= 1'b0;
       flit_full   <= 1'b0;
       flit_class  <= 1'b0;
       next_index  <= 2'd0;
       join_open   <= 1'b0;
     end else if (start_flit) begin
       flit_active <= 1'b1;
-      flit_broken <= 1'b0;
+      run_aborted <= 1'b0;
       flit_full   <= half_full;
       flit_class  <= sector_class;
       next_index  <= 2'd1;
@@ -191,9 +191,7 @@ module hte_parser #(
       join_open   <= join_open & (sector_index != 2'd3);
     end else if (abort_flit) begin
       flit_active <= 1'b0;
-      join_open   <= 1'b0;
-    end else if (framing_drop) begin
-      flit_broken <= flit_active;
+      run_aborted <= 1'b1;
       join_open   <= 1'b0;
     end
   end
@@ -343,7 +341,7 @@ module hte_parser #(
       parse_resolve_force   <= resolve_force;
       parse_reserve         <= accept_start;
       parse_abort           <= abort_stored;
-      parse_drop_credit     <= framing_drop & (sector_index == 2'd3);
+      parse_drop_credit     <= framing_drop & (sector_index == 2'd3) & ~run_aborted & ~abort_flit;
       parse_check           <= accepted & (sector_index == 2'd3);
       parse_framing_count   <= framing_count;
       parse_full_drop       <= full_drop;

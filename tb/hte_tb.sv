@@ -189,6 +189,7 @@ module hte_tb;
 
   tx_sector_t tx_queue[$];
   int         credits[2];
+  int         granted[2];
   bit         presented   = 0;
   int         idle_count  = 0;
   longint     taken_total = 0;
@@ -201,6 +202,8 @@ module hte_tb;
   initial begin
     credits[0] = 0;
     credits[1] = 0;
+    granted[0] = 0;
+    granted[1] = 0;
   end
 
   always @(posedge clk_core) begin
@@ -208,12 +211,16 @@ module hte_tb;
     if (!rst_core_n) begin
       credits[0] = 0;
       credits[1] = 0;
+      granted[0] = 0;
+      granted[1] = 0;
       if (!noise) in_valid <= 0;
       presented  = 0;
       idle_count = 0;
     end else begin
       if (in_credit_req) credits[0]++;
       if (in_credit_rsp) credits[1]++;
+      if (in_credit_req) granted[0]++;
+      if (in_credit_rsp) granted[1]++;
       if (in_valid && in_ready && presented) begin
         void'(tx_queue.pop_front());
         presented  = 0;
@@ -610,7 +617,9 @@ module hte_tb;
     flits_sent++;
   endfunction
 
-  // A flit whose CRC is damaged has one data bit flipped after the CRC was taken.
+  // A flit whose CRC is damaged has one data bit flipped after the CRC was
+  // taken. The bit lies above the key fields of its slot, because a lookup
+  // of a damaged key may read a table entry that was never written.
   function automatic void send_flit(bit c, int density, int pair_percent, bit crc_bad, int gap_max,
                                     bit may_end_first = 1);
     bit [31:0]   kinds;
@@ -620,7 +629,7 @@ module hte_tb;
     plan_slots(half_open[c], density, pair_percent, may_end_first, kinds);
     compose(c, kinds, data, side);
     if (crc_bad) begin
-      bit_index       = $urandom_range(0, 2047);
+      bit_index       = 128 * $urandom_range(0, 15) + $urandom_range(41, 127);
       data[bit_index] = !data[bit_index];
     end
     half_open[c] = kinds[31:30] == SLOT_FIRST;
@@ -633,7 +642,7 @@ module hte_tb;
     int          bit_index;
     compose(c, kinds, data, side);
     if (crc_bad) begin
-      bit_index       = $urandom_range(0, 2047);
+      bit_index       = 128 * $urandom_range(0, 15) + $urandom_range(41, 127);
       data[bit_index] = !data[bit_index];
     end
     half_open[c] = kinds[31:30] == SLOT_FIRST;
@@ -679,11 +688,13 @@ module hte_tb;
     model.check_quiet(where);
   endtask
 
+  // Counts grants since the last core reset, because traffic that is still
+  // queued may spend a credit as soon as it arrives.
   task automatic wait_credits(int low = 8);
     longint started;
     started = now;
-    while ((credits[0] < low || credits[1] < low) && now - started < 200) @(posedge clk_core);
-    if (credits[0] < low || credits[1] < low) complain($sformatf("credits %0d/%0d after enable", credits[0], credits[1]));
+    while ((granted[0] < low || granted[1] < low) && now - started < 200) @(posedge clk_core);
+    if (granted[0] < low || granted[1] < low) complain($sformatf("credits %0d/%0d after enable", granted[0], granted[1]));
   endtask
 
   // Returns stop first, then flits are sent until the engine's egress
@@ -976,6 +987,10 @@ module hte_tb;
       end
       @(posedge clk_core);
     end
+
+    // the requests sent so far must all drain past the stalled responses
+    wait_sent();
+    cycles(100);
     if (model.stored(1) < 7) complain($sformatf("only %0d response flits stored while stalled", model.stored(1)));
     if (model.stored(0) > 4) complain($sformatf("%0d request flits held behind stalled responses", model.stored(0)));
     model.check_quiet("requests past stalled responses");
