@@ -142,3 +142,28 @@ the park register.
        uncertainty between the two clocks, in both directions and both
        modes.
      - Signoff timing (slack) in func and shift
+   * - DR-17
+     - A sector 1 to 3 whose index reads 0 aborts its flit and returns one
+       credit, then starts a new flit that the port controller never paid
+       for, and the abort of that flit returns a second credit.
+     - medium
+     - None in the design. Framing by counted position would give exact
+       credits but misframes every later flit after one short flit from
+       the port controller, while framing by index recovers at the next
+       index 0. The extra credit can only let the controller send a flit
+       into a full half, which is then dropped and counted (DROP_FULL), so
+       no stored flit is corrupted. The index rule stays, and the weakness
+       is listed.
+     - Murphi pipeline model variant ``pipeline_index_framing`` (fails as
+       expected), bench run ``model``
+   * - DR-18
+     - With fewer than four lanes, the ingress register could refill while
+       the parse stage holds a sector for its second pass, so the idle
+       cycle made for a table access is filled and the access waits for
+       as long as traffic continues.
+     - low
+     - None needed at ``LANES = 4``, which never takes a second pass. For
+       fewer lanes, in_ready must stay low during a hold and the access's
+       idle cycle must never be one of the hold cycles.
+     - Murphi pipeline model variant ``pipeline_gap_refill``; not run on
+       the RTL, which is built with four lanes

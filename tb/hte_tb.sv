@@ -971,6 +971,23 @@ module hte_tb;
     close_halves();
     settle("class change");
 
+    // alternating classes at full rate, every request flit ending with a
+    // first half that continues in the next request flit; no sector may
+    // wait, so every cycle of the window takes one
+    taken_window = 0;
+    window_start = now + 40;
+    window_end   = window_start + 120;
+    for (int n = 0; n < 24 + loop_bias; n++) begin
+      send_kinds(0, {SLOT_FIRST, 28'h0, half_open[0] ? SLOT_SECOND : SLOT_SINGLE}, 0);
+      send_flit(1, 4, 60, 0, 0, 0);
+    end
+    wait_sent();
+    if (taken_window != window_end - window_start)
+      complain($sformatf("alternating straddled classes: %0d sectors in %0d cycles", taken_window, window_end - window_start));
+    window_start = NEVER;
+    close_halves();
+    settle("alternating straddles");
+
     // a straddled response chain with response egress stalled, while
     // requests still flow and drain
     stall_egress(1);
