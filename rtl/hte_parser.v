@@ -259,8 +259,19 @@ module hte_parser #(
     if (accepted) begin
       check_running <= check_next_state;
     end
-    if (accepted & (sector_index != 2'd3)) begin
-      check_bytes[8*sector_index +: 8] <= sector_side[31:24];
+  end
+
+  // received CRC bytes of sectors 0 to 2, one register each, because the
+  // synthesis front end mapped a variable part-select write to byte 0 only
+  always @(posedge clk) begin
+    if (accepted & (sector_index == 2'd0)) begin
+      check_bytes[7:0] <= sector_side[31:24];
+    end
+    if (accepted & (sector_index == 2'd1)) begin
+      check_bytes[15:8] <= sector_side[31:24];
+    end
+    if (accepted & (sector_index == 2'd2)) begin
+      check_bytes[23:16] <= sector_side[31:24];
     end
   end
 
