@@ -6,7 +6,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 CONFIG  := signoff/lumajang_hte.toml
 
-.PHONY: all ci check-rtl early signoff clean
+.PHONY: all ci check-rtl early signoff signoff-run clean
 
 all: place
 
@@ -15,13 +15,29 @@ include $(sort $(wildcard mk/*.mk))
 #----------------------------------------------------------
 # Continuous integration
 #----------------------------------------------------------
-ci: check-rtl place early check-floorplan flow-cases
+ci: check-rtl check-latency check-xprop place early check-floorplan flow-cases
 
 check-rtl:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci-rtl
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci-rtl -j $(THREADS)
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/4_place.odb
+
+#----------------------------------------------------------
+# Sign-off from a clean checkout
+#----------------------------------------------------------
+# The whole flow to GDS, the sign-off command at every level, then the
+# project's own checks of what sign-off does not measure.
+signoff: gds
+	$(MAKE) --no-print-directory signoff-run
+
+signoff-run:
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
+	for check in check-latency check-xprop own-checks check-clocks check-selftest backend-cases; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/*
