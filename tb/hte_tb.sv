@@ -46,6 +46,7 @@ module hte_tb;
   //==========================================================
   bit          rst_core_n     = 1;
   bit          rst_cfg_n      = 1;
+  bit          test_mode      = 0;
   bit [511:0]  in_data        = '0;
   bit [31:0]   in_side        = '0;
   bit          in_valid       = 0;
@@ -116,7 +117,7 @@ module hte_tb;
     .cfg_rdata      (cfg_rdata),
     .cfg_rresp      (cfg_rresp),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );
@@ -126,6 +127,7 @@ module hte_tb;
     .clk_cfg        (clk_cfg),
     .rst_core_n     (rst_core_n),
     .rst_cfg_n      (rst_cfg_n),
+    .test_mode      (test_mode),
     .in_data        (in_data),
     .in_side        (in_side),
     .in_valid       (in_valid),
@@ -180,14 +182,7 @@ module hte_tb;
   //==========================================================
   // Sector sender (port controller side of ingress)
   //==========================================================
-  typedef struct {
-    bit [511:0] data;
-    bit [31:0]  side;
-    bit         credit;
-    int         gap;
-  } tx_sector_t;
-
-  tx_sector_t tx_queue[$];
+  flit_source source = new();
   int         credits[2];
   int         granted[2];
   bit         presented   = 0;
@@ -196,7 +191,6 @@ module hte_tb;
   longint     taken_window = 0;
   longint     window_start = NEVER;
   longint     window_end   = NEVER;
-  bit         sender_hold  = 0;
   bit         noise        = 0;
 
   initial begin
@@ -222,14 +216,14 @@ module hte_tb;
       if (in_credit_req) granted[0]++;
       if (in_credit_rsp) granted[1]++;
       if (in_valid && in_ready && presented) begin
-        void'(tx_queue.pop_front());
+        void'(source.queue.pop_front());
         presented  = 0;
         idle_count = 0;
         taken_total++;
         if (now >= window_start && now < window_end) taken_window++;
       end
-      if (!presented && tx_queue.size() > 0 && !sender_hold) begin
-        head = tx_queue[0];
+      if (!presented && source.queue.size() > 0) begin
+        head = source.queue[0];
         if (idle_count < head.gap) begin
           idle_count++;
         end else if (!head.credit || credits[head.side[10]] > 0) begin
@@ -253,7 +247,6 @@ module hte_tb;
   int     crd_latency      = 2;
   bit     crd_ready_before = 0;
   longint crd_due[2][$];
-  int     out_sector       = 0;
 
   initial begin
     for (int c = 0; c < 2 + loop_bias; c++) begin
@@ -270,7 +263,6 @@ module hte_tb;
       crd_due[0].delete();
       crd_due[1].delete();
       crd_ready_before = 0;
-      out_sector       = 0;
       if (!crd_manual && !noise) begin
         crd_return_req <= 0;
         crd_return_rsp <= 0;
@@ -304,9 +296,7 @@ module hte_tb;
   // AXI4-Lite master
   //==========================================================
   localparam bit [1:0] NO_RESPONSE = 2'b11;
-  int  axi_ready_percent = 100;
-  bit  axi_wait_reset    = 0;
-  longint axi_write_taken = 0;
+  int axi_ready_percent = 100;
 
   function automatic bit ready_now();
     return $urandom_range(0, 99) < axi_ready_percent;
@@ -344,7 +334,6 @@ module hte_tb;
         return;
       end
     end
-    axi_write_taken = now;
     after_edge();
     cfg_awvalid = 0;
     cfg_wvalid  = 0;
@@ -444,221 +433,33 @@ module hte_tb;
   //==========================================================
   // Table contents written by the testbench
   //==========================================================
-  bit [31:0] route_shadow[256];
-  bit [63:0] remap_shadow[512];
-  int        route_keys[$];
-  int        remap_keys[$];
-
   task automatic write_route(input int index, input bit [31:0] value);
     write_expect(route_address(index), value, RESP_OKAY);
-    route_shadow[index] = value;
+    source.route_shadow[index] = value;
   endtask
 
   task automatic write_remap(input int handle, input bit [63:0] value);
     write_expect(remap_address(handle, 0), value[31:0], RESP_OKAY);
     write_expect(remap_address(handle, 1), value[63:32], RESP_OKAY);
-    remap_shadow[handle] = value;
+    source.remap_shadow[handle] = value;
   endtask
-
-  function automatic bit [31:0] route_entry(bit valid);
-    bit [31:0] value;
-    value        = $urandom;
-    value[30:14] = '0;
-    value[31]    = valid;
-    return value;
-  endfunction
-
-  // Permissions are mixed so that reads and writes fail on some entries.
-  function automatic bit [63:0] remap_entry(bit valid, int permissions);
-    bit [63:0] value;
-    value        = {$urandom, $urandom};
-    value[62]    = 1'b0;
-    value[63]    = valid;
-    value[61:60] = 2'(permissions);
-    return value;
-  endfunction
 
   task automatic tables_init();
     int handles[$];
-    route_keys.delete();
-    remap_keys.delete();
+    source.route_keys.delete();
+    source.remap_keys.delete();
     for (int i = 0; i < 14 + loop_bias; i++) begin
       write_route(i, route_entry(i != 5));
-      route_keys.push_back(i);
+      source.route_keys.push_back(i);
     end
     write_route(255, route_entry(1));
-    route_keys.push_back(255);
+    source.route_keys.push_back(255);
     handles = {0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 17, 40, 256, 257, 510, 511};
     for (int n = 0; n < handles.size(); n++) begin
       write_remap(handles[n], remap_entry(handles[n] != 6, (n == 7) ? 1 : (n == 8) ? 2 : 3));
-      remap_keys.push_back(handles[n]);
+      source.remap_keys.push_back(handles[n]);
     end
   endtask
-
-  //==========================================================
-  // Flit composition
-  //==========================================================
-  int  valid_percent    = 95;
-  int  fail_percent     = 8;
-  int  focus_percent    = 0;
-  int  focus_route      = 0;
-  int  focus_handle     = 0;
-  bit  half_open[2];
-  int  flits_sent       = 0;
-
-  initial begin
-    half_open[0] = 0;
-    half_open[1] = 0;
-  end
-
-  function automatic int pick_route();
-    if ($urandom_range(0, 99) < focus_percent) return focus_route;
-    return route_keys[$urandom_range(0, route_keys.size() - 1)];
-  endfunction
-
-  function automatic int pick_handle();
-    if ($urandom_range(0, 99) < focus_percent) return focus_handle;
-    return remap_keys[$urandom_range(0, remap_keys.size() - 1)];
-  endfunction
-
-  function automatic bit [7:0] pick_generation(int handle);
-    if ($urandom_range(0, 99) < fail_percent) return remap_shadow[handle][59:52] ^ 8'h81;
-    return remap_shadow[handle][59:52];
-  endfunction
-
-  function automatic bit [127:0] random_slot();
-    return {$urandom, $urandom, $urandom, $urandom};
-  endfunction
-
-  function automatic bit [127:0] key_half(bit [127:0] slot);
-    slot[1]    = $urandom_range(0, 1);
-    slot[15:8] = 8'(pick_route());
-    return slot;
-  endfunction
-
-  function automatic bit [127:0] lookup_half(bit [127:0] slot);
-    int handle;
-    handle      = pick_handle();
-    slot[0]     = $urandom_range(0, 99) < valid_percent;
-    slot[31:24] = pick_generation(handle);
-    slot[40:32] = 9'(handle);
-    return slot;
-  endfunction
-
-  function automatic bit [127:0] slot_content(bit [1:0] kind);
-    bit [127:0] slot;
-    slot = random_slot();
-    case (kind)
-      SLOT_SINGLE: slot = lookup_half(key_half(slot));
-      SLOT_FIRST:  slot = key_half(slot);
-      SLOT_SECOND: slot = lookup_half(slot);
-      default:     ;
-    endcase
-    return slot;
-  endfunction
-
-  // Two slots of every header of a dense sector are paired at a rate that
-  // puts a first half at slot 3 of some sectors.
-  function automatic void plan_slots(bit starts_second, int density, int pair_percent, bit may_end_first,
-                                     output bit [31:0] kinds);
-    int k;
-    kinds = '0;
-    k     = 0;
-    if (starts_second) begin
-      kinds[1:0] = SLOT_SECOND;
-      k = 1;
-    end
-    while (k < 16) begin
-      if ($urandom_range(0, 3) >= density) begin
-        kinds[2*k +: 2] = SLOT_PAYLOAD;
-        k++;
-      end else if ($urandom_range(0, 99) < pair_percent) begin
-        if (k == 15) begin
-          kinds[30 +: 2] = may_end_first ? SLOT_FIRST : SLOT_SINGLE;
-          k++;
-        end else begin
-          kinds[2*k +: 2]     = SLOT_FIRST;
-          kinds[2*k + 2 +: 2] = SLOT_SECOND;
-          k += 2;
-        end
-      end else begin
-        kinds[2*k +: 2] = SLOT_SINGLE;
-        k++;
-      end
-    end
-  endfunction
-
-  function automatic void compose(bit c, bit [31:0] kinds, output bit [2047:0] data, output bit [127:0] side);
-    bit [31:0] crc;
-    for (int k = 0; k < 16 + loop_bias; k++) data[128*k +: 128] = slot_content(kinds[2*k +: 2]);
-    crc = crc_flit(data);
-    for (int s = 0; s < 4 + loop_bias; s++) begin
-      side[32*s +: 32]         = $urandom;
-      side[32*s +: 8]          = kinds[8*s +: 8];
-      side[32*s + 8 +: 2]      = 2'(s);
-      side[32*s + 10]          = c;
-      side[32*s + 24 +: 8]     = crc[8*s +: 8];
-    end
-  endfunction
-
-  function automatic void push_sector(bit [511:0] data, bit [31:0] side, bit credit, int gap);
-    tx_sector_t sector;
-    sector.data   = data;
-    sector.side   = side;
-    sector.credit = credit;
-    sector.gap    = gap;
-    tx_queue.push_back(sector);
-  endfunction
-
-  function automatic void push_flit(bit [2047:0] data, bit [127:0] side, bit credit, int gap_max);
-    for (int s = 0; s < 4 + loop_bias; s++) begin
-      push_sector(data[512*s +: 512], side[32*s +: 32], credit && s == 0, gap_max > 0 ? $urandom_range(0, gap_max) : 0);
-    end
-    flits_sent++;
-  endfunction
-
-  // A flit whose CRC is damaged has one data bit flipped after the CRC was
-  // taken. The bit lies above the key fields of its slot, because a lookup
-  // of a damaged key may read a table entry that was never written.
-  function automatic void send_flit(bit c, int density, int pair_percent, bit crc_bad, int gap_max,
-                                    bit may_end_first = 1);
-    bit [31:0]   kinds;
-    bit [2047:0] data;
-    bit [127:0]  side;
-    int          bit_index;
-    plan_slots(half_open[c], density, pair_percent, may_end_first, kinds);
-    compose(c, kinds, data, side);
-    if (crc_bad) begin
-      bit_index       = 128 * $urandom_range(0, 15) + $urandom_range(41, 127);
-      data[bit_index] = !data[bit_index];
-    end
-    half_open[c] = kinds[31:30] == SLOT_FIRST;
-    push_flit(data, side, 1, gap_max);
-  endfunction
-
-  function automatic void send_kinds(bit c, bit [31:0] kinds, bit crc_bad, bit credit = 1);
-    bit [2047:0] data;
-    bit [127:0]  side;
-    int          bit_index;
-    compose(c, kinds, data, side);
-    if (crc_bad) begin
-      bit_index       = 128 * $urandom_range(0, 15) + $urandom_range(41, 127);
-      data[bit_index] = !data[bit_index];
-    end
-    half_open[c] = kinds[31:30] == SLOT_FIRST;
-    push_flit(data, side, credit, 0);
-  endfunction
-
-  function automatic void send_random(int density_max, int crc_percent, int gap_max);
-    send_flit($urandom_range(0, 1), $urandom_range(0, density_max), 55, $urandom_range(0, 99) < crc_percent, gap_max);
-  endfunction
-
-  // A closing flit ends every open straddle so that all flits can leave.
-  function automatic void close_halves();
-    for (int c = 0; c < 2 + loop_bias; c++) begin
-      if (half_open[c]) send_flit(c, 2, 50, 0, 0, 0);
-    end
-  endfunction
 
   //==========================================================
   // Waiting and settling
@@ -670,8 +471,8 @@ module hte_tb;
   task automatic wait_sent(int limit = 4000);
     longint started;
     started = now;
-    while ((tx_queue.size() > 0 || presented) && now - started < limit) @(posedge clk_core);
-    if (tx_queue.size() > 0) complain($sformatf("%0d sectors not taken", tx_queue.size()));
+    while ((source.queue.size() > 0 || presented) && now - started < limit) @(posedge clk_core);
+    if (source.queue.size() > 0) complain($sformatf("%0d sectors not taken", source.queue.size()));
   endtask
 
   task automatic wait_drained(int limit = 4000);
@@ -705,19 +506,12 @@ module hte_tb;
     cycles(20);
     owed = model.egress_credit[c];
     while (owed > 0) begin
-      for (int n = 0; n < owed; n++) send_flit(c, 1, 40, 0, 0, 0);
+      for (int n = 0; n < owed; n++) source.send_flit(c, 1, 40, 0, 0, 0);
       wait_sent();
       cycles(40);
       owed = model.egress_credit[c];
     end
   endtask
-
-  function automatic int queued_starts(bit c);
-    int starts;
-    starts = 0;
-    for (int n = 0; n < tx_queue.size(); n++) starts += (tx_queue[n].credit && tx_queue[n].side[10] == c) ? 1 : 0;
-    return starts;
-  endfunction
 
   task automatic read_counters();
     bit [31:0] data;
@@ -730,9 +524,9 @@ module hte_tb;
   // Resets
   //==========================================================
   task automatic clear_sender();
-    tx_queue.delete();
-    half_open[0] = 0;
-    half_open[1] = 0;
+    source.queue.delete();
+    source.half_open[0] = 0;
+    source.half_open[1] = 0;
   endtask
 
   task automatic core_reset(int length);
@@ -808,10 +602,10 @@ module hte_tb;
     window_end   = window_start + 2000;
     stop         = window_end + 20;
     while (now < stop) begin
-      while (tx_queue.size() < 12) send_random(4, 3, 0);
+      while (source.queue.size() < 12) source.send_random(4, 3, 0);
       @(posedge clk_core);
     end
-    close_halves();
+    source.close_halves();
     rate = real'(taken_window) / real'(window_end - window_start);
     $display("workload: %0d sectors in %0d cycles", taken_window, window_end - window_start);
     $display("FIGURE throughput_gbps %0.1f", 512.0 * rate * 1.0625);
@@ -829,12 +623,12 @@ module hte_tb;
     if (round % 2 == 0) begin
       route     = route_entry(1);
       route[31] = (round % 4) != 2;
-      write_route(focus_route, route);
+      write_route(source.focus_route, route);
     end else begin
-      remap        = remap_shadow[focus_handle];
+      remap        = source.remap_shadow[source.focus_handle];
       remap[59:52] = remap[59:52] ^ 8'h01;
       remap[51:0]  = {$urandom, $urandom};
-      write_remap(focus_handle, remap);
+      write_remap(source.focus_handle, remap);
     end
   endtask
 
@@ -845,59 +639,60 @@ module hte_tb;
     bit [127:0]  flit_side;
     limit_cycles  = 12000;
     bring_up();
-    focus_route   = 3;
-    focus_handle  = 257;
-    focus_percent = 70;
+    axi_ready_percent = 60;
+    source.focus_route   = 3;
+    source.focus_handle  = 257;
+    source.focus_percent = 70;
 
     // writes and reads against traffic that hits the written entries
     fork
       begin
         for (int round = 0; round < 24 + loop_bias; round++) begin
           toggle_focus(round);
-          if (round % 3 == 0) read_value(route_address(focus_route), data);
-          if (round % 3 == 1) read_value(remap_address(focus_handle, round % 2), data);
+          if (round % 3 == 0) read_value(route_address(source.focus_route), data);
+          if (round % 3 == 1) read_value(remap_address(source.focus_handle, round % 2), data);
         end
       end
       begin
         for (int n = 0; n < 150 + loop_bias; n++) begin
-          send_flit($urandom_range(0, 1), 4, 75, 0, n % 3);
+          source.send_flit($urandom_range(0, 1), 4, 75, 0, n % 3);
           if (n % 10 == 0) cycles($urandom_range(0, 3));
-          while (tx_queue.size() > 8) @(posedge clk_core);
+          while (source.queue.size() > 8) @(posedge clk_core);
         end
       end
     join
-    close_halves();
+    source.close_halves();
     settle("tables traffic");
 
     // a write while a first half waits on an idle link
     for (int round = 0; round < 4 + loop_bias; round++) begin
-      focus_percent = 100;
-      send_kinds(0, {2'b10, 30'h0}, 0);
+      source.focus_percent = 100;
+      source.send_kinds(0, {2'b10, 30'h0}, 0);
       wait_sent();
       cycles(30);
       toggle_focus(round);
       cycles(4);
-      send_kinds(0, {30'h0, SLOT_SECOND}, 0);
+      source.send_kinds(0, {30'h0, SLOT_SECOND}, 0);
       settle("write between straddled halves");
     end
 
     // a write that meets the second half of a waiting header
     for (int offset = 0; offset < 12 + loop_bias; offset++) begin
-      focus_percent = 100;
-      send_kinds(1, {2'b10, 30'h0}, 0);
+      source.focus_percent = 100;
+      source.send_kinds(1, {2'b10, 30'h0}, 0);
       wait_sent();
       cycles(6);
       fork
         toggle_focus(offset);
         begin
           cycles(offset);
-          send_kinds(1, {SLOT_FIRST, 28'h0, SLOT_SECOND}, 0);
-          send_kinds(1, {30'h0, SLOT_SECOND}, 0);
+          source.send_kinds(1, {SLOT_FIRST, 28'h0, SLOT_SECOND}, 0);
+          source.send_kinds(1, {30'h0, SLOT_SECOND}, 0);
         end
       join
       settle("write near a second half");
     end
-    focus_percent = 0;
+    source.focus_percent = 0;
 
     // remap staging
     write_expect(remap_address(17, 0), 32'h1234_5678, RESP_OKAY);
@@ -908,8 +703,8 @@ module hte_tb;
     if (data == 32'h1234_5678) complain("remap entry 17 written from a staging cleared by reset");
     write_expect(remap_address(17, 0), 32'h1111_2222, RESP_OKAY);
     write_expect(remap_address(40, 1), 32'h8000_0000, RESP_SLVERR);
-    write_expect(remap_address(17, 1), {1'b1, 3'b011, remap_shadow[17][59:32]}, RESP_OKAY);
-    remap_shadow[17] = {1'b1, 3'b011, remap_shadow[17][59:32], 32'h1111_2222};
+    write_expect(remap_address(17, 1), {1'b1, 3'b011, source.remap_shadow[17][59:32]}, RESP_OKAY);
+    source.remap_shadow[17] = {1'b1, 3'b011, source.remap_shadow[17][59:32], 32'h1111_2222};
     write_expect(remap_address(17, 1), 32'h8000_0000, RESP_SLVERR);
     write_expect(remap_address(40, 0), 32'h3333_4444, RESP_OKAY);
     write_expect(remap_address(41, 0), 32'h5555_6666, RESP_OKAY);
@@ -943,10 +738,10 @@ module hte_tb;
       axi_write(remap_address(9, 0), 32'hCAFE_F00D, response);
       read_value(remap_address(9, 0), data);
     join
-    write_expect(remap_address(9, 1), remap_shadow[9][63:32], RESP_OKAY);
-    remap_shadow[9][31:0] = 32'hCAFE_F00D;
-    for (int n = 0; n < 8 + loop_bias; n++) send_random(4, 0, 0);
-    close_halves();
+    write_expect(remap_address(9, 1), source.remap_shadow[9][63:32], RESP_OKAY);
+    source.remap_shadow[9][31:0] = 32'hCAFE_F00D;
+    for (int n = 0; n < 8 + loop_bias; n++) source.send_random(4, 0, 0);
+    source.close_halves();
     settle("tables");
     read_counters();
     cycles(40);
@@ -963,12 +758,12 @@ module hte_tb;
 
     // class change between straddled halves
     for (int round = 0; round < 6 + loop_bias; round++) begin
-      send_flit(round % 2, 3, 60, 0, 0);
-      if (!half_open[round % 2]) send_kinds(round % 2, {SLOT_FIRST, 30'h0}, 0);
-      for (int n = 0; n < round + 1; n++) send_flit(!(round % 2), 4, 60, round == 3, 0);
-      send_flit(round % 2, 3, 60, round == 4, 0);
+      source.send_flit(round % 2, 3, 60, 0, 0);
+      if (!source.half_open[round % 2]) source.send_kinds(round % 2, {SLOT_FIRST, 30'h0}, 0);
+      for (int n = 0; n < round + 1; n++) source.send_flit(!(round % 2), 4, 60, round == 3, 0);
+      source.send_flit(round % 2, 3, 60, round == 4, 0);
     end
-    close_halves();
+    source.close_halves();
     settle("class change");
 
     // alternating classes at full rate, every request flit ending with a
@@ -978,14 +773,14 @@ module hte_tb;
     window_start = now + 40;
     window_end   = window_start + 120;
     for (int n = 0; n < 24 + loop_bias; n++) begin
-      send_kinds(0, {SLOT_FIRST, 28'h0, half_open[0] ? SLOT_SECOND : SLOT_SINGLE}, 0);
-      send_flit(1, 4, 60, 0, 0, 0);
+      source.send_kinds(0, {SLOT_FIRST, 28'h0, source.half_open[0] ? SLOT_SECOND : SLOT_SINGLE}, 0);
+      source.send_flit(1, 4, 60, 0, 0, 0);
     end
     wait_sent();
     if (taken_window != window_end - window_start)
       complain($sformatf("alternating straddled classes: %0d sectors in %0d cycles", taken_window, window_end - window_start));
     window_start = NEVER;
-    close_halves();
+    source.close_halves();
     settle("alternating straddles");
 
     // a straddled response chain with response egress stalled, while
@@ -994,12 +789,12 @@ module hte_tb;
     chain = 12;
     stop  = now + 900;
     while (now < stop) begin
-      if (tx_queue.size() < 8) begin
-        if (chain > 0 && credits[1] - queued_starts(1) > 0) begin
-          send_kinds(1, {SLOT_FIRST, 28'h0, half_open[1] ? SLOT_SECOND : SLOT_PAYLOAD}, 0);
+      if (source.queue.size() < 8) begin
+        if (chain > 0 && credits[1] - source.queued_starts(1) > 0) begin
+          source.send_kinds(1, {SLOT_FIRST, 28'h0, source.half_open[1] ? SLOT_SECOND : SLOT_PAYLOAD}, 0);
           chain--;
         end else begin
-          send_flit(0, 4, 60, 0, 0);
+          source.send_flit(0, 4, 60, 0, 0);
         end
       end
       @(posedge clk_core);
@@ -1013,10 +808,10 @@ module hte_tb;
     model.check_quiet("requests past stalled responses");
     crd_stall[1] = 0;
     while (chain > 0) begin
-      send_kinds(1, {SLOT_FIRST, 28'h0, SLOT_SECOND}, 0);
+      source.send_kinds(1, {SLOT_FIRST, 28'h0, SLOT_SECOND}, 0);
       chain--;
     end
-    close_halves();
+    source.close_halves();
     settle("classes");
     read_counters();
     cycles(40);
@@ -1025,97 +820,98 @@ module hte_tb;
   //==========================================================
   // Run: errors
   //==========================================================
-  function automatic void send_sectors(bit c, bit [7:0] indices, int count_of, bit credit);
-    bit [31:0]   kinds;
-    bit [2047:0] data;
-    bit [127:0]  side;
-    plan_slots(0, 2, 50, 0, kinds);
-    compose(c, kinds, data, side);
-    for (int n = 0; n < count_of; n++) begin
-      side[32*n + 8 +: 2] = indices[2*n +: 2];
-      push_sector(data[512*n +: 512], side[32*n +: 32], credit && n == 0, 0);
-    end
-  endfunction
-
   task automatic run_errors();
     limit_cycles = 12000;
     bring_up();
 
     // CRC errors in single flits and in each flit of a straddled pair
     for (int c = 0; c < 2 + loop_bias; c++) begin
-      send_flit(c, 3, 50, 1, 0, 0);
-      send_kinds(c, {SLOT_FIRST, 30'h0}, 0);
-      send_kinds(c, {30'h0, SLOT_SECOND}, 1);
-      send_kinds(c, {SLOT_FIRST, 30'h0}, 1);
-      send_kinds(c, {30'h0, SLOT_SECOND}, 0);
-      send_kinds(c, {SLOT_FIRST, 30'h0}, 1);
-      send_kinds(c, {SLOT_FIRST, 28'h0, SLOT_SECOND}, 1);
-      send_kinds(c, {30'h0, SLOT_SECOND}, 0);
+      source.send_flit(c, 3, 50, 1, 0, 0);
+      source.send_kinds(c, {SLOT_FIRST, 30'h0}, 0);
+      source.send_kinds(c, {30'h0, SLOT_SECOND}, 1);
+      source.send_kinds(c, {SLOT_FIRST, 30'h0}, 1);
+      source.send_kinds(c, {30'h0, SLOT_SECOND}, 0);
+      source.send_kinds(c, {SLOT_FIRST, 30'h0}, 1);
+      source.send_kinds(c, {SLOT_FIRST, 28'h0, SLOT_SECOND}, 1);
+      source.send_kinds(c, {30'h0, SLOT_SECOND}, 0);
     end
     settle("CRC errors");
 
     // failing checks
-    fail_percent = 50;
-    for (int n = 0; n < 16 + loop_bias; n++) send_random(4, 0, 0);
-    close_halves();
-    fail_percent = 8;
+    source.fail_percent = 50;
+    for (int n = 0; n < 16 + loop_bias; n++) source.send_random(4, 0, 0);
+    source.close_halves();
+    source.fail_percent = 8;
     settle("failing checks");
 
     // malformed halves
-    send_kinds(0, {8'h00, 8'h00, 8'h00, 8'b00_00_00_11}, 0);
-    send_kinds(0, {8'h00, 8'h00, 8'b11_00_00_00, 8'b00_00_00_00}, 0);
-    send_kinds(0, {8'h00, 8'b00_00_01_10, 8'h00, 8'b11_10_00_00}, 0);
-    send_kinds(1, {8'h00, 8'b00_00_00_00, 8'b10_00_00_00, 8'h00}, 0);
-    send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
-    send_kinds(1, {30'h0, SLOT_SINGLE}, 0);
-    send_kinds(0, {SLOT_FIRST, 30'h0}, 0);
-    send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
-    send_kinds(0, {30'h0, SLOT_SECOND}, 0);
-    send_kinds(1, {30'h0, SLOT_SECOND}, 0);
+    source.send_kinds(0, {8'h00, 8'h00, 8'h00, 8'b00_00_00_11}, 0);
+    source.send_kinds(0, {8'h00, 8'h00, 8'b11_00_00_00, 8'b00_00_00_00}, 0);
+    source.send_kinds(0, {8'h00, 8'b00_00_01_10, 8'h00, 8'b11_10_00_00}, 0);
+    source.send_kinds(1, {8'h00, 8'b00_00_00_00, 8'b10_00_00_00, 8'h00}, 0);
+    source.send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
+    source.send_kinds(1, {30'h0, SLOT_SINGLE}, 0);
+    source.send_kinds(0, {SLOT_FIRST, 30'h0}, 0);
+    source.send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
+    source.send_kinds(0, {30'h0, SLOT_SECOND}, 0);
+    source.send_kinds(1, {30'h0, SLOT_SECOND}, 0);
     settle("malformed halves");
 
     // framing: no sector 0, a flit that breaks off, a class change inside a flit
-    send_sectors(0, 8'b11_10_01_00, 3, 1);
-    tx_queue[tx_queue.size() - 3].side[9:8] = 2'd1;
-    tx_queue[tx_queue.size() - 2].side[9:8] = 2'd2;
-    tx_queue[tx_queue.size() - 1].side[9:8] = 2'd3;
-    send_flit(0, 2, 50, 0, 0, 0);
-    send_sectors(1, 8'b11_10_01_00, 2, 1);
-    send_flit(1, 2, 50, 0, 0, 0);
-    send_sectors(0, 8'b11_10_01_00, 2, 1);
-    tx_queue[tx_queue.size() - 1].side[10] = 1'b1;
-    send_sectors(1, 8'b11_10_11_10, 2, 0);
-    send_flit(0, 2, 50, 0, 0, 0);
-    send_sectors(1, 8'b11_10_01_00, 4, 1);
-    send_sectors(0, 8'b11_10_01_10, 2, 0);
+    source.send_sectors(0, 8'b11_10_01_00, 3, 1);
+    source.queue[source.queue.size() - 3].side[9:8] = 2'd1;
+    source.queue[source.queue.size() - 2].side[9:8] = 2'd2;
+    source.queue[source.queue.size() - 1].side[9:8] = 2'd3;
+    source.send_flit(0, 2, 50, 0, 0, 0);
+    source.send_sectors(1, 8'b11_10_01_00, 2, 1);
+    source.send_flit(1, 2, 50, 0, 0, 0);
+    source.send_sectors(0, 8'b11_10_01_00, 2, 1);
+    source.queue[source.queue.size() - 1].side[10] = 1'b1;
+    source.send_sectors(1, 8'b11_10_11_10, 2, 0);
+    source.send_flit(0, 2, 50, 0, 0, 0);
+    source.send_sectors(1, 8'b11_10_01_00, 4, 1);
+    source.send_sectors(0, 8'b11_10_01_10, 2, 0);
     settle("framing");
 
     // a dropped flit between two flits whose halves must then not be joined
-    send_kinds(0, {SLOT_FIRST, 30'h0}, 0);
-    send_sectors(0, 8'b11_10_01_00, 3, 1);
-    tx_queue[tx_queue.size() - 3].side[9:8] = 2'd1;
-    tx_queue[tx_queue.size() - 2].side[9:8] = 2'd2;
-    tx_queue[tx_queue.size() - 1].side[9:8] = 2'd3;
-    send_kinds(0, {30'h0, SLOT_SECOND}, 0);
-    send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
-    send_sectors(0, 8'b11_10_01_00, 2, 1);
-    send_flit(0, 2, 50, 0, 0, 0);
-    send_kinds(1, {30'h0, SLOT_SECOND}, 0);
+    source.send_kinds(0, {SLOT_FIRST, 30'h0}, 0);
+    source.send_sectors(0, 8'b11_10_01_00, 3, 1);
+    source.queue[source.queue.size() - 3].side[9:8] = 2'd1;
+    source.queue[source.queue.size() - 2].side[9:8] = 2'd2;
+    source.queue[source.queue.size() - 1].side[9:8] = 2'd3;
+    source.send_kinds(0, {30'h0, SLOT_SECOND}, 0);
+    source.send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
+    source.send_sectors(0, 8'b11_10_01_00, 2, 1);
+    source.send_flit(0, 2, 50, 0, 0, 0);
+    source.send_kinds(1, {30'h0, SLOT_SECOND}, 0);
     settle("dropped flit between halves");
+
+    // a CRC verdict that flags sector 0 of a flit while every entry of its
+    // half is in use
+    for (int c = 0; c < 2 + loop_bias; c++) begin
+      stall_egress(c);
+      for (int n = 0; n < 6 + loop_bias; n++) source.send_kinds(c, 32'h5555_5555, 0);
+      source.send_kinds(c, {SLOT_FIRST, 30'h1555_5555}, 0);
+      source.send_kinds(c, {30'h1555_5555, SLOT_SECOND}, 1);
+      wait_sent();
+      cycles(30);
+      crd_stall[c] = 0;
+      settle("flag merge in a full half");
+    end
 
     // a flit beyond the credits of a full half
     stall_egress(0);
-    for (int n = 0; n < 7 + loop_bias; n++) send_flit(0, 3, 50, 0, 0, 0);
-    send_kinds(0, {SLOT_FIRST, 30'h0}, 0);
+    for (int n = 0; n < 7 + loop_bias; n++) source.send_flit(0, 3, 50, 0, 0, 0);
+    source.send_kinds(0, {SLOT_FIRST, 30'h0}, 0);
     wait_sent();
     cycles(30);
     if (model.stored(0) != 8) complain($sformatf("%0d request flits stored, expected 8", model.stored(0)));
-    send_kinds(0, {30'h0, SLOT_SECOND}, 0, 0);
-    half_open[0] = 0;
+    source.send_kinds(0, {30'h0, SLOT_SECOND}, 0, 0);
+    source.half_open[0] = 0;
     wait_sent();
     cycles(30);
     crd_stall[0] = 0;
-    send_kinds(0, {30'h0, SLOT_SECOND}, 0);
+    source.send_kinds(0, {30'h0, SLOT_SECOND}, 0);
     settle("full half");
     read_counters();
     cycles(40);
@@ -1160,7 +956,7 @@ module hte_tb;
     crd_stall[0] = 1;
     crd_manual   = 0;
     $display("credits: %0d request returns counted around the rise of crd_ready", counted);
-    for (int n = 0; n < counted + 1; n++) send_flit(0, 2, 40, 0, 0, 0);
+    for (int n = 0; n < counted + 1; n++) source.send_flit(0, 2, 40, 0, 0, 0);
     wait_sent();
     cycles(40);
     if (model.stored(0) != 1) complain($sformatf("%0d request flits stored, expected 1 without a credit", model.stored(0)));
@@ -1169,9 +965,9 @@ module hte_tb;
 
     // credit exhaustion with egress stalled
     stall_egress(0);
-    for (int n = 0; n < 10 + loop_bias; n++) send_flit(0, 2, 40, 0, 0, 0);
+    for (int n = 0; n < 10 + loop_bias; n++) source.send_flit(0, 2, 40, 0, 0, 0);
     cycles(200);
-    if (tx_queue.size() != 8) complain($sformatf("%0d sectors waiting for credits, expected 8", tx_queue.size()));
+    if (source.queue.size() != 8) complain($sformatf("%0d sectors waiting for credits, expected 8", source.queue.size()));
     crd_stall[0] = 0;
     settle("credit exhaustion");
 
@@ -1187,7 +983,7 @@ module hte_tb;
     crd_return_rsp = 0;
     crd_stall[1] = 1;
     crd_manual   = 0;
-    for (int n = 0; n < 64 + loop_bias; n++) send_flit(1, 1, 40, 0, 0, 0);
+    for (int n = 0; n < 64 + loop_bias; n++) source.send_flit(1, 1, 40, 0, 0, 0);
     wait_sent();
     cycles(60);
     if (model.stored(1) != 1) complain($sformatf("%0d response flits stored after 63 credits, expected 1", model.stored(1)));
@@ -1196,11 +992,11 @@ module hte_tb;
 
     // several credits due in one cycle and a second enable
     write_expect(ADDR_CONTROL, 32'h1, RESP_OKAY);
-    for (int n = 0; n < 24 + loop_bias; n++) send_random(3, 0, 0);
-    send_sectors(0, 8'b11_10_01_00, 2, 1);
-    send_sectors(1, 8'b11_10_01_00, 2, 1);
-    send_sectors(0, 8'b11_10_01_00, 4, 1);
-    close_halves();
+    for (int n = 0; n < 24 + loop_bias; n++) source.send_random(3, 0, 0);
+    source.send_sectors(0, 8'b11_10_01_00, 2, 1);
+    source.send_sectors(1, 8'b11_10_01_00, 2, 1);
+    source.send_sectors(0, 8'b11_10_01_00, 4, 1);
+    source.close_halves();
     settle("credits");
     read_counters();
     cycles(40);
@@ -1211,7 +1007,7 @@ module hte_tb;
   //==========================================================
   task automatic background_traffic(longint stop);
     while (now < stop) begin
-      if (rst_core_n && tx_queue.size() < 8) send_random(4, 2, 1);
+      if (rst_core_n && source.queue.size() < 8) source.send_random(4, 2, 1);
       @(posedge clk_core);
     end
   endtask
@@ -1243,8 +1039,8 @@ module hte_tb;
         read_value(route_address(1), data);
       end
     join
-    send_flit(0, 3, 50, 0, 0, 0);
-    tx_queue[0].credit = 0;
+    source.send_flit(0, 3, 50, 0, 0, 0);
+    source.queue[0].credit = 0;
     fork
       write_expect(ADDR_CONTROL, 32'h1, RESP_OKAY);
       begin
@@ -1269,8 +1065,8 @@ module hte_tb;
       read_value(route_address(2), data);
     join
     wait_credits();
-    for (int n = 0; n < 30 + loop_bias; n++) send_random(4, 2, 0);
-    close_halves();
+    for (int n = 0; n < 30 + loop_bias; n++) source.send_random(4, 2, 0);
+    source.close_halves();
     settle("reset_core");
     read_counters();
     cycles(40);
@@ -1285,9 +1081,10 @@ module hte_tb;
     longint    taken_before;
     limit_cycles = 9000;
     bring_up();
-    focus_route   = 7;
-    focus_handle  = 3;
-    focus_percent = 30;
+    axi_ready_percent = 60;
+    source.focus_route   = 7;
+    source.focus_handle  = 3;
+    source.focus_percent = 30;
     fork
       background_traffic(now + 900);
     join_none
@@ -1295,7 +1092,7 @@ module hte_tb;
     // reset during a table write, with traffic running
     cycles(50);
     fork
-      axi_write(route_address(focus_route), route_entry(1), response);
+      axi_write(route_address(source.focus_route), route_entry(1), response);
       begin
         @(posedge clk_cfg);
         while (!(cfg_awvalid && cfg_awready)) @(posedge clk_cfg);
@@ -1305,29 +1102,29 @@ module hte_tb;
       end
     join
     if (taken_total - taken_before < 10) complain("traffic stopped during the clk_cfg reset");
-    read_value(route_address(focus_route), data);
+    read_value(route_address(source.focus_route), data);
 
     // reset during remap staging, then an access in the first cycle after it
-    write_expect(remap_address(focus_handle, 0), 32'h0F0F_0F0F, RESP_OKAY);
+    write_expect(remap_address(source.focus_handle, 0), 32'h0F0F_0F0F, RESP_OKAY);
     cfg_reset(10);
-    write_expect(remap_address(focus_handle, 1), 32'h8000_0000, RESP_SLVERR, 4'hF, 1);
+    write_expect(remap_address(source.focus_handle, 1), 32'h8000_0000, RESP_SLVERR, 4'hF, 1);
     cfg_reset(8);
-    read_value(route_address(focus_route), data, 1);
+    read_value(route_address(source.focus_route), data, 1);
     for (int round = 0; round < 6 + loop_bias; round++) begin
       toggle_focus(round);
       fork
-        read_value(route_address(focus_route), data);
+        read_value(route_address(source.focus_route), data);
         begin
           repeat (round) @(posedge clk_cfg);
           cfg_reset(8);
-          read_value(remap_address(focus_handle, round % 2), data, 1);
+          read_value(remap_address(source.focus_handle, round % 2), data, 1);
         end
       join
     end
-    write_route(focus_route, route_entry(1));
+    write_route(source.focus_route, route_entry(1));
     cycles(300);
-    focus_percent = 0;
-    close_halves();
+    source.focus_percent = 0;
+    source.close_halves();
     settle("reset_cfg");
     read_counters();
     cycles(40);
@@ -1373,12 +1170,12 @@ module hte_tb;
     bit [31:0] data;
     bit [31:0] kinds;
     bit [1:0]  response;
-    focus_route   = index;
-    focus_percent = 100;
+    source.focus_route   = index;
+    source.focus_percent = 100;
     kinds = 32'h5555_5555;
-    send_kinds(0, kinds, 0);
-    send_kinds(1, kinds, 0);
-    focus_percent = 0;
+    source.send_kinds(0, kinds, 0);
+    source.send_kinds(1, kinds, 0);
+    source.focus_percent = 0;
     wait_sent(400);
     cycles(30);
     read_value(route_address(index), data);
@@ -1395,16 +1192,16 @@ module hte_tb;
     cycles(6);
     tables_init();
     enable_traffic();
-    for (int n = 0; n < 6 + loop_bias; n++) send_random(4, 0, 0);
-    close_halves();
+    for (int n = 0; n < 6 + loop_bias; n++) source.send_random(4, 0, 0);
+    source.close_halves();
     settle("first reset at minimum length");
 
     // each reset alone at its minimum length
     core_reset(16);
     enable_traffic();
     cfg_reset(8);
-    for (int n = 0; n < 6 + loop_bias; n++) send_random(4, 0, 0);
-    close_halves();
+    for (int n = 0; n < 6 + loop_bias; n++) source.send_random(4, 0, 0);
+    source.close_halves();
     settle("single resets at minimum length");
 
     // rst_core_n in each cycle of a table write
@@ -1456,6 +1253,29 @@ module hte_tb;
       lanes_agree(13);
     end
     settle("reset_min");
+
+    // with test_mode set, the logic enters and leaves reset on the first
+    // edge after the pin changes, two edges ahead of the synchronizers
+    @(posedge clk_core);
+    after_edge();
+    test_mode = 1;
+    cycles(4);
+    after_edge();
+    clear_sender();
+    rst_core_n = 0;
+    cycles(3);
+    if (in_ready) complain("in_ready high three edges after rst_core_n fell with test_mode set");
+    cycles(14);
+    after_edge();
+    rst_core_n = 1;
+    cycles(3);
+    if (!in_ready) complain("in_ready low three edges after rst_core_n rose with test_mode set");
+    after_edge();
+    test_mode = 0;
+    enable_traffic();
+    for (int n = 0; n < 4 + loop_bias; n++) source.send_random(4, 0, 0);
+    source.close_halves();
+    settle("test_mode reset");
     read_counters();
     cycles(40);
   endtask
@@ -1466,23 +1286,75 @@ module hte_tb;
   // Protocol corner cases of the credit, class and pipeline models: random
   // egress stalls per class, straddles across class changes, table writes
   // on entries in use, and framing faults.
+  task automatic wait_sector_zero();
+    @(posedge clk_core);
+    while (!(in_valid && in_ready && in_side[9:8] == 2'd0)) @(posedge clk_core);
+  endtask
+
+  task automatic model_cases();
+    longint started;
+
+    // a sector index 0 inside a flit: the flit it restarts is aborted as
+    // well, so two credits come back for the one flit that was sent
+    source.send_sectors(0, 8'b11_10_00_00, 4, 1, 0);
+    source.send_kinds(0, 32'h0, 0);
+    settle("index restart");
+    credits[0]--;
+    read_counters();
+
+    // a sector index skipped inside a flit
+    source.send_sectors(0, 8'b11_11_01_00, 4, 1, 0);
+    source.send_kinds(0, 32'h0, 0);
+    settle("index skip");
+    read_counters();
+
+    // a straddled header across a dropped flit
+    source.send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
+    source.send_kinds(0, 32'h0, 0);
+    source.send_kinds(1, {SLOT_FIRST, 28'h0, SLOT_SECOND}, 0);
+    source.queue[source.queue.size() - 4].side[9:8] = 2'd2;
+    source.send_kinds(1, {30'h0, SLOT_SECOND}, 0);
+    settle("join after a drop");
+    read_counters();
+
+    // a table write at each cycle offset of a full stream of sectors with
+    // four headers on one routing entry
+    source.focus_route   = 5;
+    source.focus_handle  = 0;
+    source.focus_percent = 100;
+    for (int offset = 0; offset < 8 + loop_bias; offset++) begin
+      for (int n = 0; n < 12 + loop_bias; n++) source.send_kinds(n % 2, 32'h5555_5555, 0);
+      wait_sector_zero();
+      cycles(offset);
+      started = now;
+      write_route(5, route_entry(offset % 2 == 0));
+      if (now - started > 40) complain($sformatf("table write took %0d cycles beside a full stream", now - started));
+      if (source.queue.size() == 0) complain("the stream ran dry before the table write was answered");
+      wait_sent();
+    end
+    source.focus_percent = 0;
+    settle("table write in a full stream");
+  endtask
+
   task automatic run_model();
     longint stop;
     bit [1:0] response;
-    limit_cycles = 12000;
+    limit_cycles = 14000;
     bring_up();
-    focus_route   = 0;
-    focus_handle  = 1;
-    focus_percent = 40;
+    axi_ready_percent = 60;
+    model_cases();
+    source.focus_route   = 0;
+    source.focus_handle  = 1;
+    source.focus_percent = 40;
     stop = now + 3000;
     fork
       begin
         while (now < stop) begin
-          if (tx_queue.size() < 8) begin
+          if (source.queue.size() < 8) begin
             case ($urandom_range(0, 19))
-              0: send_sectors($urandom_range(0, 1), 8'b11_10_01_00, $urandom_range(1, 3), 1);
-              1: send_kinds($urandom_range(0, 1), {SLOT_FIRST, 30'h0}, 0);
-              default: send_flit($urandom_range(0, 1), $urandom_range(0, 4), 70, $urandom_range(0, 19) == 0, 2);
+              0: source.send_sectors($urandom_range(0, 1), 8'b11_10_01_00, $urandom_range(1, 3), 1);
+              1: source.send_kinds($urandom_range(0, 1), {SLOT_FIRST, 30'h0}, 0);
+              default: source.send_flit($urandom_range(0, 1), $urandom_range(0, 4), 70, $urandom_range(0, 19) == 0, 2);
             endcase
           end
           @(posedge clk_core);
@@ -1504,8 +1376,8 @@ module hte_tb;
         end
       end
     join
-    focus_percent = 0;
-    close_halves();
+    source.focus_percent = 0;
+    source.close_halves();
     settle("model");
     read_counters();
     cycles(40);

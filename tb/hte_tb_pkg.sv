@@ -181,4 +181,221 @@ package hte_tb_pkg;
     endfunction
   endclass
 
+  //==========================================================
+  // Flit source of the port controller
+  //==========================================================
+  typedef struct {
+    bit [511:0] data;
+    bit [31:0]  side;
+    bit         credit;
+    int         gap;
+  } tx_sector_t;
+
+  function automatic bit [31:0] route_entry(bit valid);
+    bit [31:0] value;
+    value        = $urandom;
+    value[30:14] = '0;
+    value[31]    = valid;
+    return value;
+  endfunction
+
+  // Permissions are mixed so that reads and writes fail on some entries.
+  function automatic bit [63:0] remap_entry(bit valid, int permissions);
+    bit [63:0] value;
+    value        = {$urandom, $urandom};
+    value[62]    = 1'b0;
+    value[63]    = valid;
+    value[61:60] = 2'(permissions);
+    return value;
+  endfunction
+
+  // Composes flits from the table contents that the testbench wrote and
+  // queues their sectors for the sender.
+  class flit_source;
+    tx_sector_t queue[$];
+    bit [31:0]  route_shadow[256];
+    bit [63:0]  remap_shadow[512];
+    int         route_keys[$];
+    int         remap_keys[$];
+    int         valid_percent = 95;
+    int         fail_percent  = 8;
+    int         focus_percent = 0;
+    int         focus_route   = 0;
+    int         focus_handle  = 0;
+    bit         half_open[2];
+
+    function new();
+      half_open[0] = 0;
+      half_open[1] = 0;
+    endfunction
+
+    function int pick_route();
+      if ($urandom_range(0, 99) < focus_percent) return focus_route;
+      return route_keys[$urandom_range(0, route_keys.size() - 1)];
+    endfunction
+
+    function int pick_handle();
+      if ($urandom_range(0, 99) < focus_percent) return focus_handle;
+      return remap_keys[$urandom_range(0, remap_keys.size() - 1)];
+    endfunction
+
+    function bit [7:0] pick_generation(int handle);
+      if ($urandom_range(0, 99) < fail_percent) return remap_shadow[handle][59:52] ^ 8'h81;
+      return remap_shadow[handle][59:52];
+    endfunction
+
+    function bit [127:0] random_slot();
+      return {$urandom, $urandom, $urandom, $urandom};
+    endfunction
+
+    function bit [127:0] key_half(bit [127:0] slot);
+      slot[1]    = $urandom_range(0, 1);
+      slot[15:8] = 8'(pick_route());
+      return slot;
+    endfunction
+
+    function bit [127:0] lookup_half(bit [127:0] slot);
+      int handle;
+      handle      = pick_handle();
+      slot[0]     = $urandom_range(0, 99) < valid_percent;
+      slot[31:24] = pick_generation(handle);
+      slot[40:32] = 9'(handle);
+      return slot;
+    endfunction
+
+    function bit [127:0] slot_content(bit [1:0] kind);
+      bit [127:0] slot;
+      slot = random_slot();
+      case (kind)
+        SLOT_SINGLE: slot = lookup_half(key_half(slot));
+        SLOT_FIRST:  slot = key_half(slot);
+        SLOT_SECOND: slot = lookup_half(slot);
+        default:     ;
+      endcase
+      return slot;
+    endfunction
+
+    // Two slots of every header of a dense sector are paired at a rate that
+    // puts a first half at slot 3 of some sectors.
+    function void plan_slots(bit starts_second, int density, int pair_percent, bit may_end_first,
+                                       output bit [31:0] kinds);
+      int k;
+      kinds = '0;
+      k     = 0;
+      if (starts_second) begin
+        kinds[1:0] = SLOT_SECOND;
+        k = 1;
+      end
+      while (k < 16) begin
+        if ($urandom_range(0, 3) >= density) begin
+          kinds[2*k +: 2] = SLOT_PAYLOAD;
+          k++;
+        end else if ($urandom_range(0, 99) < pair_percent) begin
+          if (k == 15) begin
+            kinds[30 +: 2] = may_end_first ? SLOT_FIRST : SLOT_SINGLE;
+            k++;
+          end else begin
+            kinds[2*k +: 2]     = SLOT_FIRST;
+            kinds[2*k + 2 +: 2] = SLOT_SECOND;
+            k += 2;
+          end
+        end else begin
+          kinds[2*k +: 2] = SLOT_SINGLE;
+          k++;
+        end
+      end
+    endfunction
+
+    function void compose(bit c, bit [31:0] kinds, output bit [2047:0] data, output bit [127:0] side);
+      bit [31:0] crc;
+      for (int k = 0; k < 16 + loop_bias; k++) data[128*k +: 128] = slot_content(kinds[2*k +: 2]);
+      crc = crc_flit(data);
+      for (int s = 0; s < 4 + loop_bias; s++) begin
+        side[32*s +: 32]         = $urandom;
+        side[32*s +: 8]          = kinds[8*s +: 8];
+        side[32*s + 8 +: 2]      = 2'(s);
+        side[32*s + 10]          = c;
+        side[32*s + 24 +: 8]     = crc[8*s +: 8];
+      end
+    endfunction
+
+    function void push_sector(bit [511:0] data, bit [31:0] side, bit credit, int gap);
+      tx_sector_t sector;
+      sector.data   = data;
+      sector.side   = side;
+      sector.credit = credit;
+      sector.gap    = gap;
+      queue.push_back(sector);
+    endfunction
+
+    function void push_flit(bit [2047:0] data, bit [127:0] side, bit credit, int gap_max);
+      for (int s = 0; s < 4 + loop_bias; s++) begin
+        push_sector(data[512*s +: 512], side[32*s +: 32], credit && s == 0, gap_max > 0 ? $urandom_range(0, gap_max) : 0);
+      end
+    endfunction
+
+    // A flit whose CRC is damaged has one data bit flipped after the CRC was
+    // taken. The bit lies above the key fields of its slot, because a lookup
+    // of a damaged key may read a table entry that was never written.
+    function void send_flit(bit c, int density, int pair_percent, bit crc_bad, int gap_max,
+                                      bit may_end_first = 1);
+      bit [31:0]   kinds;
+      bit [2047:0] data;
+      bit [127:0]  side;
+      int          bit_index;
+      plan_slots(half_open[c], density, pair_percent, may_end_first, kinds);
+      compose(c, kinds, data, side);
+      if (crc_bad) begin
+        bit_index       = 128 * $urandom_range(0, 15) + $urandom_range(41, 127);
+        data[bit_index] = !data[bit_index];
+      end
+      half_open[c] = kinds[31:30] == SLOT_FIRST;
+      push_flit(data, side, 1, gap_max);
+    endfunction
+
+    function void send_kinds(bit c, bit [31:0] kinds, bit crc_bad, bit credit = 1);
+      bit [2047:0] data;
+      bit [127:0]  side;
+      int          bit_index;
+      compose(c, kinds, data, side);
+      if (crc_bad) begin
+        bit_index       = 128 * $urandom_range(0, 15) + $urandom_range(41, 127);
+        data[bit_index] = !data[bit_index];
+      end
+      half_open[c] = kinds[31:30] == SLOT_FIRST;
+      push_flit(data, side, credit, 0);
+    endfunction
+
+    function void send_random(int density_max, int crc_percent, int gap_max);
+      send_flit($urandom_range(0, 1), $urandom_range(0, density_max), 55, $urandom_range(0, 99) < crc_percent, gap_max);
+    endfunction
+
+    // A closing flit ends every open straddle so that all flits can leave.
+    function void close_halves();
+      for (int c = 0; c < 2 + loop_bias; c++) begin
+        if (half_open[c]) send_flit(c, 2, 50, 0, 0, 0);
+      end
+    endfunction
+
+    function int queued_starts(bit c);
+      int starts;
+      starts = 0;
+      for (int n = 0; n < queue.size(); n++) starts += (queue[n].credit && queue[n].side[10] == c) ? 1 : 0;
+      return starts;
+    endfunction
+
+    function void send_sectors(bit c, bit [7:0] indices, int count_of, bit credit, int density = 2);
+      bit [31:0]   kinds;
+      bit [2047:0] data;
+      bit [127:0]  side;
+      plan_slots(0, density, 50, 0, kinds);
+      compose(c, kinds, data, side);
+      for (int n = 0; n < count_of; n++) begin
+        side[32*n + 8 +: 2] = indices[2*n +: 2];
+        push_sector(data[512*n +: 512], side[32*n +: 32], credit && n == 0, 0);
+      end
+    endfunction
+
+  endclass
+
 endpackage
