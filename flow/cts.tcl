@@ -1,0 +1,476 @@
+#==========================================================
+# cts.tcl : clock trees, macro clocks and post-tree repair
+#==========================================================
+# openroad -exit flow/cts.tcl, from the project root
+
+source flow/settings.tcl
+set_thread_count $thread_count
+suppress_message STA 1212
+
+#----------------------------------------------------------
+# design and corners
+#----------------------------------------------------------
+
+# The macro views are typical-only and serve both corners.
+define_corners ss ff
+foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner ss $lib
+}
+foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
+    read_liberty -corner ff $lib
+}
+read_db [file join $out_dir 4_place.odb]
+
+# scan_en is left free so that shift paths are repaired with the
+# functional ones. It changes only between shift and capture at the 10 ns
+# tester period, so its paths get ten clk_core cycles instead of one.
+proc read_constraints {} {
+    read_sdc constraints/func.sdc
+    unset_case_analysis [get_ports scan_en]
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold -end 9 -from [get_ports scan_en]
+}
+
+set ::clock_tree_built 0
+read_constraints
+
+set_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
+                   -clock  ${min_clock_layer}-${max_routing_layer}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+#----------------------------------------------------------
+# tree queries
+#----------------------------------------------------------
+
+proc is_tree_buffer {master} {
+    global tree_cell_kind
+    set name [$master getName]
+    if {![info exists tree_cell_kind($name)]} {
+        set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+        set tree_cell_kind($name) [expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}]
+    }
+    return $tree_cell_kind($name)
+}
+
+# Leaf nets lie below the named net through tree buffers and clock at
+# least one register. Clock gates and inverters end the walk, so a leaf is
+# never on a gated or inverted branch of another net.
+proc tree_leaf_nets {root_name} {
+    set pending [list [[ord::get_db_block] findNet $root_name]]
+    set leaves {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set below {}
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_tree_buffer [$inst getMaster]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend below [$output getNet]
+                    }
+                }
+            } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {[llength $below]} {
+            lappend pending {*}$below
+        } elseif {$registers} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The net above a clock net through tree buffers, driven by a port or a
+# clock gate
+proc tree_root {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_tree_buffer [$driver getMaster]]} {
+            return $net
+        }
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+    }
+}
+
+# Midpoint of the early and late rising arrival at a clock pin, in ps
+proc clock_pin_arrival {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[lindex [$path tag] 1] eq $corner && [string match "*(clock prop)*" [$path tag]]} {
+                lappend times [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} { return "" }
+    return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]]
+}
+
+# Worst offset of a clock pin from the mean arrivals over the corners
+proc port_offset {pin means} {
+    set worst 0.0
+    dict for {corner mean} $means {
+        set arrival [clock_pin_arrival $pin $corner]
+        if {$arrival eq ""} continue
+        set offset [expr {$arrival - $mean}]
+        if {abs($offset) > abs($worst)} { set worst $offset }
+    }
+    return $worst
+}
+
+proc clock_means {clock corners} {
+    set means {}
+    foreach corner $corners {
+        dict set means $corner [mean_clock_arrival $clock $corner]
+    }
+    return $means
+}
+
+#----------------------------------------------------------
+# macro clock pins off the tree
+#----------------------------------------------------------
+
+# The tree builder puts the SRAMs on a macro tree of their own, clocked
+# well before the registers. Each macro clock pin is unhooked here and
+# joined to the nearest register leaf of its own clock net after the tree
+# is built.
+set macro_clock_pins {}
+foreach master $macro_masters {
+    foreach lib_pin [get_lib_pins */$master/*] {
+        if {[get_property $lib_pin is_clock]} {
+            dict lappend macro_clock_pins $master [get_property $lib_pin name]
+        }
+    }
+    dict set macro_clock_pins $master [lsort -unique [dict get $macro_clock_pins $master]]
+}
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_clock_pins $master]} continue
+    foreach pin_name [dict get $macro_clock_pins $master] {
+        set iterm [$inst findITerm $pin_name]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
+
+#----------------------------------------------------------
+# clock tree synthesis
+#----------------------------------------------------------
+
+# BUFx12 roots with wires estimated on M5 give about 365 ps of insertion
+# at SS in LVT. Dummy loads are left out, so every tree cell drives a sink.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set root_buffer  BUFx12_ASAP7_75t_L
+
+# Clock buffers are LVT, so SLVT stays barred until timing repair, also for
+# the buffers that clock net repair adds on long wires.
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+
+repair_clock_inverters
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
+                     -sink_clustering_enable -dont_use_dummy_load \
+                     -repair_clock_nets
+
+#----------------------------------------------------------
+# macro clock pins onto register leaves
+#----------------------------------------------------------
+
+# Each macro gets a buffer of its own beside its clock pins, driven from
+# the net that feeds the nearest register leaf buffer, so the macro is
+# clocked at the level of that leaf and no leaf carries a long macro wire.
+set macro_buffer BUFx4_ASAP7_75t_L
+
+set macro_groups {}
+foreach entry $macro_clocks {
+    lassign $entry iterm root_name
+    dict lappend macro_groups [list [[$iterm getInst] getName] $root_name] $iterm
+}
+
+set hung 0
+dict for {key iterms} $macro_groups {
+    lassign $key inst_name root_name
+    if {![info exists leaf_nets($root_name)]} {
+        set leaf_nets($root_name) [tree_leaf_nets $root_name]
+    }
+    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaf_nets($root_name) {
+        set driver [net_driver $leaf]
+        if {$driver eq "" || ![is_tree_buffer [$driver getMaster]]} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no register leaf of $root_name for $inst_name"
+    }
+    set feed ""
+    foreach input [$best getITerms] {
+        if {[$input isInputSignal]} { set feed [$input getNet] }
+    }
+
+    set load_pins {}
+    foreach iterm $iterms {
+        $iterm connect $feed
+        lappend load_pins [get_pins "$inst_name/[[$iterm getMTerm] getName]"]
+    }
+    insert_buffer -net [$feed getName] -load_pins $load_pins -buffer_cell $macro_buffer \
+        -location [list [expr {double($pin_x) / $dbu - 1.0}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name macro_clock_buffer -net_name macro_clock_net
+    puts [format "cts: %s fed beside %s, %.1f um away" $inst_name [$best getName] \
+        [expr {double($best_distance) / $dbu}]]
+    incr hung [llength $iterms]
+}
+puts "cts: $hung macro clock pins joined to register leaves"
+repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set corners {ss ff}
+
+#----------------------------------------------------------
+# clk_cfg root delay
+#----------------------------------------------------------
+
+set core_mean [mean_clock_arrival clk_core ss]
+set cfg_mean  [mean_clock_arrival clk_cfg ss]
+puts [format "cts: mean insertion at ss, clk_core %.1f ps, clk_cfg %.1f ps" $core_mean $cfg_mean]
+
+# clk_cfg has the smaller tree, so buffers go between its port and the tree
+# root until its mean insertion delay at SS is within half a buffer delay
+# of clk_core.
+set delay_buffer    BUFx4_ASAP7_75t_L
+set delay_tolerance 5.0
+set root_net        [[$block findBTerm clk_cfg] getNet]
+set root_location   [[[lindex [$root_net getITerms] 0] getInst] getLocation]
+set step_delay      0.0
+set step            0
+while {$core_mean - $cfg_mean > max($delay_tolerance, $step_delay / 2)} {
+    lassign $root_location x y
+    insert_buffer -net [$root_net getName] -buffer_cell $delay_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clk_cfg_delay_buffer -net_name clk_cfg_delay_net
+    estimate_parasitics -placement
+    set cfg_next   [mean_clock_arrival clk_cfg ss]
+    set step_delay [expr {$cfg_next - $cfg_mean}]
+    set cfg_mean   $cfg_next
+    incr step
+    if {$step_delay <= 0} {
+        error "cts: a delay buffer added nothing to clk_cfg"
+    }
+}
+puts [format "cts: %d delay buffers on clk_cfg, mean at ss %.1f ps against %.1f ps" \
+    $step $cfg_mean $core_mean]
+
+#----------------------------------------------------------
+# port registers near the mean
+#----------------------------------------------------------
+
+# Port budgets count from the mean arrival, so a register on a port path
+# must sit within 5% of its period of that mean at both corners. One that
+# does not is moved to a nearby leaf of its own branch (the same port or
+# clock gate above it) whose registers see an arrival near the mean.
+set port_inputs  [get_ports -filter "direction == input" {in_* crd_* cfg_*}]
+set port_outputs [get_ports -filter "direction == output" {in_* out_* crd_* cfg_*}]
+set port_names   {}
+foreach cell [concat [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] \
+                     [get_fanin -to $port_outputs -flat -startpoints_only -only_cells]] {
+    dict set port_names [get_full_name $cell] 1
+}
+
+set port_radius [expr {20 * $dbu}]
+
+# Leaves below a root with the worst offset of their own registers, port
+# registers aside, over both corners
+proc branch_leaves {root means} {
+    global port_names
+    set leaves {}
+    foreach net [tree_leaf_nets [$root getName]] {
+        set sta_net [get_nets -quiet [$net getName]]
+        if {$sta_net eq ""} continue
+        set arrivals {}
+        set locations {}
+        foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+            if {[dict exists $port_names [get_full_name [get_cells -of_objects $pin]]]} continue
+            dict for {corner mean} $means {
+                set arrival [clock_pin_arrival $pin $corner]
+                if {$arrival ne ""} {
+                    dict lappend arrivals $corner [expr {$arrival - $mean}]
+                }
+            }
+            lappend locations [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+        }
+        if {[dict size $arrivals] != [dict size $means]} continue
+        set worst 0.0
+        dict for {corner offsets} $arrivals {
+            set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+            if {abs($offset) > abs($worst)} { set worst $offset }
+        }
+        lappend leaves [list $net $locations $worst]
+    }
+    return $leaves
+}
+
+set report [open [file join $out_dir 5_1_cts_ports.rpt] w]
+foreach clock {clk_core clk_cfg} {
+    set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
+    set means  [clock_means $clock $corners]
+
+    set moved 0
+    set outside 0
+    array unset branches
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![dict exists $port_names [get_full_name $cell]]} continue
+        set offset [port_offset $pin $means]
+        if {abs($offset) <= $window} continue
+
+        set iterm [sta::sta_to_db_pin $pin]
+        set root [tree_root [$iterm getNet]]
+        if {![info exists branches([$root getName])]} {
+            set branches([$root getName]) [branch_leaves $root $means]
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_offset $offset
+        foreach entry $branches([$root getName]) {
+            lassign $entry net locations net_offset
+            if {abs($net_offset) >= abs($best_offset)} continue
+            foreach location $locations {
+                lassign $location load_x load_y
+                if {abs($load_x - $x) + abs($load_y - $y) <= $port_radius} {
+                    set best $net
+                    set best_offset $net_offset
+                    break
+                }
+            }
+        }
+        if {$best ne "" && abs($best_offset) < 0.6 * $window} {
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        } else {
+            incr outside
+        }
+    }
+    estimate_parasitics -placement
+    puts $report [format "%-8s window %5.1f ps  moved %d  left outside %d" $clock $window $moved $outside]
+}
+
+#----------------------------------------------------------
+# port budgets against the built tree
+#----------------------------------------------------------
+
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
+
+# The SDC counts port delays from the register nearest the mean arrival, so
+# it is read again now that the tree exists.
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+#----------------------------------------------------------
+# repair at both corners
+#----------------------------------------------------------
+
+set setup_margin 10
+set hold_margin  5
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes ff \
+    > [file join $out_dir 5_1_cts_hold_before.rpt]
+
+# The HB delay cells fall under the bar on fractional drives, but a hold
+# fix needs delay and not drive, and one of them replaces several buffers.
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+#----------------------------------------------------------
+# reports
+#----------------------------------------------------------
+
+foreach clock {clk_core clk_cfg} {
+    set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
+    foreach corner $corners {
+        set mean [mean_clock_arrival $clock $corner]
+        set count 0
+        set outside 0
+        set worst 0.0
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {![dict exists $port_names [get_full_name [get_cells -of_objects $pin]]]} continue
+            set arrival [clock_pin_arrival $pin $corner]
+            if {$arrival eq ""} continue
+            set offset [expr {$arrival - $mean}]
+            if {abs($offset) > abs($worst)} { set worst $offset }
+            if {abs($offset) > $window} { incr outside }
+            incr count
+        }
+        puts $report [format "%-8s %-3s mean %6.1f ps  port registers %5d  worst offset %+6.1f ps  outside %d" \
+            $clock $corner $mean $count $worst $outside]
+    }
+}
+set means [clock_means clk_core $corners]
+foreach entry $macro_clocks {
+    set iterm [lindex $entry 0]
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    puts $report [format "macro    %-48s offset %+6.1f ps" [get_full_name $pin] [port_offset $pin $means]]
+}
+close $report
+
+set summary [open [file join $out_dir 5_1_cts_summary.rpt] w]
+foreach corner $corners {
+    puts $summary [format "%-3s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps  tns %10.1f ps" \
+        $corner [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+close $summary
+
+report_clock_skew > [file join $out_dir 5_1_cts_skew.rpt]
+report_checks -path_delay max -group_path_count 3 -scenes ss > [file join $out_dir 5_1_cts_timing.rpt]
+report_checks -path_delay min -group_path_count 3 -scenes ff >> [file join $out_dir 5_1_cts_timing.rpt]
+report_design_area
+
+write_db [file join $out_dir 5_1_cts.odb]

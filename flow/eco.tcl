@@ -1,0 +1,284 @@
+#==========================================================
+# eco.tcl : routed repair, incremental route, final views
+#==========================================================
+# openroad -exit flow/eco.tcl, from the project root
+#
+# ECO_SPEF names parasitics of 6_1_finish.odb to repair against, for example
+# sign-off's; the default is the finishing stage's own extraction.
+
+source flow/settings.tcl
+set_thread_count $thread_count
+suppress_message STA 1212
+
+define_corners ss ff
+foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner ss $lib
+}
+foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
+    read_liberty -corner ff $lib
+}
+read_db [file join $out_dir 6_1_finish.odb]
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# scan_en is left free so that shift paths are repaired with the
+# functional ones. It changes only between shift and capture at the 10 ns
+# tester period, so its paths get ten clk_core cycles instead of one.
+unset_case_analysis [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold -end 9 -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+set_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
+                   -clock  ${min_clock_layer}-${max_routing_layer}
+
+set spef [file join $out_dir 6_1_finish.spef]
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+    set spef $::env(ECO_SPEF)
+}
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+
+set block [ord::get_db_block]
+
+#----------------------------------------------------------
+# what is left
+#----------------------------------------------------------
+
+proc timing_line {label} {
+    set line [format "%-7s" $label]
+    foreach corner {ss ff} {
+        append line [format "  %s setup %7.1f hold %7.1f" $corner \
+            [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+    }
+    append line [format "  slew %d  cap %d" [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
+    return $line
+}
+
+set route_drc [file join $out_dir 5_3_route_drc.rpt]
+set route_violations 0
+if {[file exists $route_drc]} {
+    set channel [open $route_drc]
+    set route_violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+
+set summary [open [file join $out_dir 6_eco_summary.rpt] w]
+puts $summary [timing_line before]
+puts $summary "before  routing violations $route_violations"
+
+set timing_misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0
+                         || [sta::max_slew_violation_count] > 0
+                         || [sta::max_capacitance_violation_count] > 0}]
+
+#----------------------------------------------------------
+# repair
+#----------------------------------------------------------
+
+# Fingerprint of each instance, so that new, resized, moved and removed
+# cells can be told from the rest after repair.
+proc instance_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+    }
+    return $states
+}
+
+if {$timing_misses} {
+    # Decap and filler cells stay where the router already saw them. They
+    # are taken out to make room and put back wherever the repair left
+    # their sites free.
+    set decaps {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            lappend decaps [list [$inst getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    remove_fillers
+    set before [instance_states]
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0
+    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+    repair_timing -hold -hold_margin 0
+
+    # Only new and resized cells may move in legalization.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]
+            || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            dict set changed $name 1
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Nets on a new, resized, moved or removed cell lose their wires and are
+    # routed again, and so do the nets of cells within a site row of them,
+    # whose pin access the new neighbours can change.
+    set after [instance_states]
+    set touched {}
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            foreach net_name [lindex $state 3] { dict set touched $net_name 1 }
+        }
+    }
+    set boxes {}
+    dict for {name state} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        foreach net_name [lindex $state 3] { dict set touched $net_name 1 }
+        set box [[$block findInst $name] getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set reach [$block getDbUnitsPerMicron]
+    set rows {}
+    foreach inst [$block getInsts] {
+        dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+    foreach area $boxes {
+        lassign $area x_min y_min x_max y_max
+        dict for {row_y insts} $rows {
+            if {$row_y >= $y_max + $reach || $row_y < $y_min - 2 * $reach} continue
+            foreach inst $insts {
+                set box [$inst getBBox]
+                if {[$box xMax] + $reach > $x_min && [$box xMin] - $reach < $x_max} {
+                    foreach net_name [lindex [dict get $after [$inst getName]] 3] {
+                        dict set touched $net_name 1
+                    }
+                }
+            }
+        }
+    }
+    set rerouted 0
+    dict for {name flag} $touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    global_route -end_incremental
+
+    # Spacers back on free sites, indexed by row to keep the search short
+    set occupied {}
+    dict for {name flag} $changed {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set restored 0
+    foreach decap $decaps {
+        lassign $decap name master_name x y orient
+        set master [[ord::get_db] findMaster $master_name]
+        set x_max [expr {$x + [$master getWidth]}]
+        set free 1
+        if {[dict exists $occupied $y]} {
+            foreach span [dict get $occupied $y] {
+                if {[lindex $span 0] < $x_max && [lindex $span 1] > $x} { set free 0; break }
+            }
+        }
+        if {!$free} continue
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+
+    # Supply pins of the new and restored cells must be on their nets before
+    # routing, or the router sees their rails as foreign metal.
+    global_connect
+    puts $summary [format "repair  cells changed %d  nets rerouted %d  spacers restored %d of %d" \
+        [dict size $changed] $rerouted $restored [llength $decaps]]
+}
+
+#----------------------------------------------------------
+# detailed route
+#----------------------------------------------------------
+
+if {$timing_misses || $route_violations > 0} {
+    # On a routed block the router checks the clock tree's double-spacing
+    # rule against the cells' own M1 pins and rails, finds hundreds of
+    # markers that the first route never had, and then stops on pin access
+    # (DRT-1231). The clock wires keep the spacing they were routed with,
+    # so the rule is taken off before the incremental route.
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+
+    set drc_report [file join $out_dir 6_eco_drc.rpt]
+    detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route -output_drc $drc_report -verbose 1
+    }
+    set channel [open $drc_report]
+    puts $summary "after   routing violations [regexp -all -line {^\s*violation type:} [read $channel]]"
+    close $channel
+
+    filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    global_connect
+    check_placement -verbose
+}
+
+#----------------------------------------------------------
+# final views
+#----------------------------------------------------------
+
+# Taps, decaps and fillers have no function and stay out of the netlist.
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            lappend physical_cells [$master getName]
+        }
+    }
+}
+
+# Written ahead of extraction, which drops the router's patches.
+write_db [file join $out_dir 6_final.odb]
+write_def [file join $out_dir 6_final.def]
+write_verilog -remove_cells $physical_cells [file join $out_dir 6_final.v]
+
+set rcx_rules  [file join $platform_dir rcx_patterns.rules]
+set final_spef [file join $out_dir 6_final.spef]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $final_spef
+read_spef -corner ss $final_spef
+read_spef -corner ff $final_spef
+
+set_case_analysis 0 [get_ports scan_en]
+puts $summary [timing_line after]
+close $summary
+
+report_checks -path_delay max -group_path_count 3 -scenes ss > [file join $out_dir 6_final_timing.rpt]
+report_checks -path_delay min -group_path_count 3 -scenes ff >> [file join $out_dir 6_final_timing.rpt]
+report_design_area

@@ -1,0 +1,5 @@
+#!/bin/sh
+#==========================================================
+# clock_balance_limit.sh : a zero balance limit must fail
+#==========================================================
+CHECK_LIMIT=0 exec openroad -no_init -no_splash -exit scripts/check_clock_balance.tcl
