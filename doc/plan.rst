@@ -216,7 +216,26 @@ plus macros over the core area. The first estimate is 6,800 um2 of cells and
 
 The floorplan script derives the outline in the same way from the area of
 each synthesized netlist with scan flops, until the outline is fixed at RTL
-freeze. The die adds a margin of 1.08 um (four rows of 0.27 um) around the
+freeze.
+
+The RTL is frozen at commit 7784b98. Its synthesis (run R04) gives 32,951
+instances with 7,084 flops, 95 clock gates and 20 macros, 4,886 um2 of
+cells and 8,714 um2 of macros by their Liberty areas. With scan flops and
+macros counted by their LEF sizes, the frozen outline is the following.
+
+==========  =======================  =============
+Item        Size (um)                Area (um2)
+==========  =======================  =============
+Core        135.54 x 203.31          27,557
+Die         139.86 x 209.79          29,341
+==========  =======================  =============
+
+The utilization at floorplan is 52.19%. After placement the block holds
+36,762 instances, 2,868 of them taps. ``LANES`` is set to 4, the largest
+value allowed, because four lanes give the count nearest the planned 50,000
+instances; fewer lanes only remove cells. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, and the run
+record names it. The die adds a margin of 1.08 um (four rows of 0.27 um) around the
 core for pin access.
 
 6.2 Macro placement
