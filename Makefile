@@ -26,9 +26,10 @@ early: place
 #----------------------------------------------------------
 # Sign-off from a clean checkout
 #----------------------------------------------------------
-# The whole flow to GDS, the sign-off command at every level, then the
-# project's own checks of what sign-off does not measure.
-signoff: gds
+# The whole flow to GDS and the hand-off views, the sign-off command at
+# every level, then the project's own checks of what sign-off does not
+# measure.
+signoff: gds handoff
 	$(MAKE) --no-print-directory signoff-run
 
 signoff-run:

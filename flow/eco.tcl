@@ -71,7 +71,12 @@ set summary [open [file join $out_dir 6_eco_summary.rpt] w]
 puts $summary [timing_line before]
 puts $summary "before  routing violations $route_violations"
 
-set timing_misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0
+# Hold is repaired to a small margin, because sign-off extracts the layout
+# again and reads a few picoseconds differently from the flow.
+set setup_margin 0
+set hold_margin  5
+
+set timing_misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin
                          || [sta::max_slew_violation_count] > 0
                          || [sta::max_capacitance_violation_count] > 0}]
 
@@ -95,24 +100,16 @@ proc instance_states {} {
 }
 
 if {$timing_misses} {
-    # Decap and filler cells stay where the router already saw them. They
-    # are taken out to make room and put back wherever the repair left
-    # their sites free.
-    set decaps {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-            lappend decaps [list [$inst getName] [[$inst getMaster] getName] \
-                {*}[$inst getLocation] [$inst getOrient]]
-        }
-    }
+    # Decap and filler cells are taken out to make room, and the rows are
+    # filled again after legalization, ahead of the router.
     remove_fillers
     set before [instance_states]
 
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $setup_margin
     unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $hold_margin
 
     # Only new and resized cells may move in legalization.
     set changed {}
@@ -183,38 +180,20 @@ if {$timing_misses} {
     }
     global_route -end_incremental
 
-    # Spacers back on free sites, indexed by row to keep the search short
-    set occupied {}
-    dict for {name flag} $changed {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        set box [$inst getBBox]
-        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    # The placer's own fill pass sees the legalized cells. Cells placed
+    # by hand after legalization are not in its grid and would be
+    # overlapped.
+    set decap_cells {
+        DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+        DECAPx2_ASAP7_75t_L  DECAPx1_ASAP7_75t_L
     }
-    set restored 0
-    foreach decap $decaps {
-        lassign $decap name master_name x y orient
-        set master [[ord::get_db] findMaster $master_name]
-        set x_max [expr {$x + [$master getWidth]}]
-        set free 1
-        if {[dict exists $occupied $y]} {
-            foreach span [dict get $occupied $y] {
-                if {[lindex $span 0] < $x_max && [lindex $span 1] > $x} { set free 0; break }
-            }
-        }
-        if {!$free} continue
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr restored
-    }
+    set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    filler_placement -prefix DECAP_ [concat $decap_cells $fill_cells]
 
-    # Supply pins of the new and restored cells must be on their nets before
+    # Supply pins of the new cells and spacers must be on their nets before
     # routing, or the router sees their rails as foreign metal.
     global_connect
-    puts $summary [format "repair  cells changed %d  nets rerouted %d  spacers restored %d of %d" \
-        [dict size $changed] $rerouted $restored [llength $decaps]]
+    puts $summary [format "repair  cells changed %d  nets rerouted %d" [dict size $changed] $rerouted]
 }
 
 #----------------------------------------------------------
@@ -235,16 +214,15 @@ if {$timing_misses || $route_violations > 0} {
 
     set drc_report [file join $out_dir 6_eco_drc.rpt]
     detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
-    if {[check_antennas]} {
-        repair_antennas
-        detailed_route -output_drc $drc_report -verbose 1
-    }
     set channel [open $drc_report]
     puts $summary "after   routing violations [regexp -all -line {^\s*violation type:} [read $channel]]"
     close $channel
 
-    filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-    global_connect
+    # The rows are full, so a diode would have no site. The technology has
+    # no antenna rules, and a marker here stops the stage.
+    if {[check_antennas]} {
+        error "eco: antenna violations after the incremental route"
+    }
     check_placement -verbose
 }
 

@@ -100,18 +100,27 @@ $(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/gds.digest
 # checks
 #----------------------------------------------------------
 
-check-clocks: $(BACKEND_DIR)/6_final.odb
-	$(BACKEND_ENV) $(BACKEND_RUN) scripts/check_clock_slew.tcl
-	$(BACKEND_ENV) $(BACKEND_RUN) scripts/check_clock_balance.tcl
+CLOCK_CHECK_ENV := $(BACKEND_ENV) CHECK_DB=$(BACKEND_DIR)/6_final.odb CHECK_SPEF=$(BACKEND_DIR)/6_final.spef
 
-# Each case feeds a clock check a bad input and must make it fail.
+check-clocks: $(BACKEND_DIR)/6_final.odb
+	$(CLOCK_CHECK_ENV) $(BACKEND_RUN) scripts/check_clock_slew.tcl
+	$(CLOCK_CHECK_ENV) $(BACKEND_RUN) scripts/check_clock_balance.tcl
+
+# Each case feeds a clock check a bad input. It passes only when the check
+# fails (exit 1) with the line that the case expects, never when the check
+# could not run.
 backend-cases: $(BACKEND_DIR)/6_final.odb
 	@failed=0; \
 	for case in tests/cases/clock_*.sh; do \
-	    if $(BACKEND_ENV) sh $$case > $(BACKEND_DIR)/$$(basename $$case .sh).log 2>&1; then \
+	    log=$(BACKEND_DIR)/$$(basename $$case .sh).log; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    $(CLOCK_CHECK_ENV) sh $$case > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ] && [ -n "$$expect" ] && grep -Eq "$$expect" $$log; then \
+	        echo "PASS $$case: $$(grep -E "$$expect" $$log | head -1)"; \
+	    elif [ $$status -eq 0 ]; then \
 	        echo "FAIL $$case: the check passed a bad input"; failed=1; \
 	    else \
-	        echo "PASS $$case: the check failed as it must"; \
+	        echo "FAIL $$case: not the expected failure, see $$log"; failed=1; \
 	    fi; \
 	done; \
 	exit $$failed

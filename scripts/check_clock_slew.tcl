@@ -111,8 +111,9 @@ proc passes_clock {cell} {
 
 set tree_pins {}
 set pending {}
+# The timer gives no net of a port, so the net is found by its name.
 foreach port [get_ports {clk_core clk_cfg}] {
-    lappend pending [get_nets -of_objects $port]
+    lappend pending [get_nets [get_full_name $port]]
 }
 set visited {}
 while {[llength $pending]} {

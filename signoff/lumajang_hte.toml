@@ -8,13 +8,17 @@ patience = 4
 # clk_cfg is divided by the chip from the clk_core source, rising edges aligned at the pins
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# build folder of the flow, for example -D flow=build/rel
+[vars]
+flow = "build/flow"
+
 #----------------------------------------------------------
 # Implementation views
 #----------------------------------------------------------
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # The seven-metal technology is derived from the kit at build time.
 [platform]
@@ -67,10 +71,53 @@ modes  = ["shift"]
 reason = "test_mode passes each reset pin straight to its domain so that the tester controls it"
 
 #----------------------------------------------------------
+# Ports without logic
+#----------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["out_side[16]", "out_side[17]", "out_side[18]", "out_side[19]", "out_side[20]", "out_side[21]", "out_side[22]", "out_side[23]"]
+reason = "egress sideband bits 23:16 are specified as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "registers are word aligned and address bits 1:0 are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_awprot[0]", "cfg_awprot[1]", "cfg_awprot[2]", "cfg_arprot[0]", "cfg_arprot[1]", "cfg_arprot[2]"]
+reason = "the slave grants every access and ignores the protection type"
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_side[11]", "in_side[12]", "in_side[13]", "in_side[14]", "in_side[15]", "in_side[16]", "in_side[17]", "in_side[18]", "in_side[19]", "in_side[20]", "in_side[21]", "in_side[22]", "in_side[23]"]
+reason = "ingress sideband bits 23:11 are specified as ignored"
+
+#----------------------------------------------------------
 # Scan
 #----------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 0 passes between the clk_core and clk_cfg registers"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+#----------------------------------------------------------
+# Power
+#----------------------------------------------------------
+# The chip grid joins the block's M7 straps at their pins on the north and
+# south edges, which are the command's default feed points. Power is taken
+# from the sustained workload run.
+[power]
+mode     = "func"
+workload = "+test=workload"
