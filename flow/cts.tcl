@@ -202,13 +202,75 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
                      -repair_clock_nets
 
 #----------------------------------------------------------
+# port buffers
+#----------------------------------------------------------
+
+# The port's driver saw the whole wire to the tree root, 128 um from the
+# clk_core pin, with 90 ps of slew at TT. A strong buffer beside each
+# clock pin now drives the wire, and a repeater every 60 um towards the
+# farthest load takes the loads beyond it.
+set port_buffer         BUFx12_ASAP7_75t_L
+set port_buffer_spacing [expr {60.0 * $dbu}]
+set core_box            [$block getCoreArea]
+
+proc load_distance {iterm x y} {
+    lassign [$iterm getAvgXY] found load_x load_y
+    return [expr {abs($load_x - $x) + abs($load_y - $y)}]
+}
+
+foreach clock {clk_core clk_cfg} {
+    set bterm   [$block findBTerm $clock]
+    set pin_box [$bterm getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - 2 * $dbu)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - $dbu)}]
+    set loads [[$bterm getNet] getITerms]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${clock}_port_buffer -net_name ${clock}_port_net
+    set repeaters 0
+    while {1} {
+        set net [[lindex $loads 0] getNet]
+        set far {}
+        set farthest ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set distance [load_distance $iterm $x $y]
+            if {$distance <= $port_buffer_spacing} continue
+            lappend far $iterm
+            if {$farthest eq "" || $distance > $farthest_distance} {
+                set farthest $iterm
+                set farthest_distance $distance
+            }
+        }
+        if {$farthest eq ""} break
+        lassign [$farthest getAvgXY] found target_x target_y
+        set step [expr {double($port_buffer_spacing) / $farthest_distance}]
+        set x [expr {round($x + ($target_x - $x) * $step)}]
+        set y [expr {round($y + ($target_y - $y) * $step)}]
+        set load_pins {}
+        foreach iterm $far {
+            lappend load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        insert_buffer -net [$net getName] -load_pins $load_pins -buffer_cell $port_buffer \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${clock}_port_buffer -net_name ${clock}_port_net
+        set loads $far
+        incr repeaters
+    }
+    puts "cts: $clock port buffer and $repeaters repeaters"
+}
+
+#----------------------------------------------------------
 # macro clock pins onto register leaves
 #----------------------------------------------------------
 
-# Each macro gets a buffer of its own beside its clock pins, driven from
-# the net that feeds the nearest register leaf buffer, so the macro is
-# clocked at the level of that leaf and no leaf carries a long macro wire.
-set macro_buffer BUFx4_ASAP7_75t_L
+# Each macro gets a strong buffer of its own beside its clock pins, driven
+# from the net that feeds the nearest register leaf buffer, so the macro is
+# clocked near the level of that leaf. A second buffer beside the leaf
+# buffer drives the wire between them, because that wire alone stretched
+# the feed net and slowed its edges (79 ps at TT).
+set macro_buffer      BUFx12_ASAP7_75t_L
+set macro_feed_buffer BUFx4_ASAP7_75t_L
 
 set macro_groups {}
 foreach entry $macro_clocks {
@@ -249,7 +311,17 @@ dict for {key iterms} $macro_groups {
         lappend load_pins [get_pins "$inst_name/[[$iterm getMTerm] getName]"]
     }
     insert_buffer -net [$feed getName] -load_pins $load_pins -buffer_cell $macro_buffer \
-        -location [list [expr {double($pin_x) / $dbu - 1.0}] [expr {double($pin_y) / $dbu}]] \
+        -location [list [expr {double($pin_x) / $dbu - $macro_halo - 2.0}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name macro_clock_buffer -net_name macro_clock_net
+    set macro_net [[lindex $iterms 0] getNet]
+    set macro_driver ""
+    foreach iterm [$macro_net getITerms] {
+        if {[$iterm isOutputSignal]} { set macro_driver [$iterm getInst] }
+    }
+    lassign [$best getLocation] leaf_x leaf_y
+    insert_buffer -net [$feed getName] -load_pins [get_pins "[$macro_driver getName]/A"] \
+        -buffer_cell $macro_feed_buffer \
+        -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
         -buffer_name macro_clock_buffer -net_name macro_clock_net
     puts [format "cts: %s fed beside %s, %.1f um away" $inst_name [$best getName] \
         [expr {double($best_distance) / $dbu}]]

@@ -55,11 +55,23 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m7_cut_pitch
 # macro grids
 #----------------------------------------------------------
 
-# The SRAM and register file supplies are M4 rails across each macro. The
-# M5 straps of the core grid pass over them and drop vias onto the rails.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+# The SRAM supplies are M4 rails across each macro. The M5 straps of the
+# core grid pass over them and drop vias onto the rails.
+set sram_masters [list $route_master $remap_master]
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_masters \
     -orient {R0 MX MY R180} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# A register file's current leaves through the V5 cuts where M5 crosses
+# the M6 straps. One core strap gives two cuts a crossing, which alone
+# dropped 30 mV, so each register file gets four strap pairs of 0.312 um
+# with four cuts at each M6 crossing.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells [list $buffer_master] \
+    -orient {R0 MX MY R180} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid register_files -layer M5 -width $rf_strap_width -pitch $rf_strap_pitch \
+    -spacing [expr {$rf_strap_pitch / 2 - $rf_strap_width}] -offset [expr {$rf_strap_pitch / 4}]
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
 

@@ -192,6 +192,11 @@ set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set m7_cut_pitch   0.078
 
+# Register files draw about 7 mW each on a 8.36 x 28 um footprint, so the
+# class buffer's macros get wide M5 straps of their own.
+set rf_strap_width 0.312
+set rf_strap_pitch 2.16
+
 #----------------------------------------------------------
 # placement
 #----------------------------------------------------------
