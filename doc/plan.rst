@@ -292,32 +292,42 @@ tracks and 3 M7 tracks), spanning 30.2 um near the middle of the edge.
 
 The grid uses M1 and M2 followpins, M5 straps, M6 straps and M7 straps. The
 M7 straps are the supply pins of the block, fed by the chip's grid, and no
-shape lies above M7. The macros join the grid through their M4 supply pins.
+shape lies above M7. The macros join the grid through their M4 supply
+rails, which the M5 straps cross.
 
 The track share of a strap counts every track that a signal wire can no
 longer use. A wire of 0.032 um next to a strap wider than 0.033 um needs
 0.072 um of spacing, so a strap of width w takes (w + 2 x 0.072 + 0.032) /
-0.064 tracks, rounded up. The strap plan is the following.
+0.064 tracks on M6 and M7, rounded up. The strap plan is the following.
 
-=====  ==========  ==========  ===============  =============  =======  =====
-Layer  Direction   Width (um)  Pair pitch (um)  Tracks used    Share    Limit
-=====  ==========  ==========  ===============  =============  =======  =====
-M1     along rows  0.018       0.54             followpin      none     none
-M2     along rows  0.018       0.54             followpin      none     none
-M5     vertical    0.12        2.16             2 x 6 of 45    26.7%    none
-M6     horizontal  0.288       10.8             2 x 8 of 169   9.5%     10%
-M7     vertical    0.544       8.64             2 x 12 of 135  17.8%    20%
-=====  ==========  ==========  ===============  =============  =======  =====
+=====  ==========  ==========  ===============  ================  =======  =====
+Layer  Direction   Width (um)  Pair pitch (um)  Tracks used       Share    Limit
+=====  ==========  ==========  ===============  ================  =======  =====
+M1     along rows  0.018       0.54             followpin         none     none
+M2     along rows  0.018       0.54             followpin         none     none
+M5     vertical    0.12        5.4              2 x 0.12 um       4.4%     none
+M5     vertical    0.312       2.16             register files    28.9%    none
+M6     horizontal  0.288       10.8             2 x 8 of 168.75   9.5%     10%
+M7     vertical    0.544       10.8             2 x 12 of 168.75  14.2%    20%
+=====  ==========  ==========  ===============  ================  =======  =====
 
-The M6 and M7 pitches leave some margin under their limits, because the
-share is counted again on the final layout. The vias between M6 and M7 are placed with a
-cut pitch so that the connection arrays do not fill the M6 and M7 tracks
-beside the straps.
+The M5 share is the width share, and the register file straps lie only
+over the eight register files, in place of the core straps there. The M6
+and M7 pitches leave some margin under their limits, because the share is
+counted again on the final layout. The vias between M6 and M7 are placed
+with a cut pitch of 0.078 um so that the connection arrays do not fill the
+M6 and M7 tracks beside the straps.
 
 The static IR drop is held within 3% of the supply on each rail at TT. The
-macros draw 4 x 0.9 + 8 x 1.5 + 8 x 1.2 = 25.2 mW in the analysis, and the
-standard cells draw the power of the bench's sustained workload. The
-share of the drop is measured on the layout.
+sign-off analysis gives each macro its Liberty power on the workload plus
+the estimate of the specification (0.9 mW per 256x32, 1.5 mW per 256x64,
+1.2 mW per two-port macro), and the standard cells the power of the bench's
+sustained workload. A register file then draws about 7.1 mW on 8.36 x 28
+um, and its current leaves the M4 rails through the V5 cuts where M5
+crosses the M6 straps. One core M5 strap per rail gives two cuts at each
+crossing, which dropped 35 mV (5.0%) on VDD, so each register file has four
+pairs of 0.312 um straps of its own with five-cut arrays at each crossing.
+The drop is measured on the layout.
 
 9 Clock tree
 ============
@@ -329,7 +339,14 @@ of the mean clock arrival of all clk_core registers at every corner, so the
 west-edge registers must sit near the middle of the insertion delays and
 not only close to each other. The clk_cfg tree is delayed at its root to
 the mean insertion delay of clk_core and held within 30 ps of it at SS.
-Clock pin slew is held within 60 ps at TT.
+
+Every pin of the clock trees is held within 60 ps of slew at TT, which is
+the sign-off bar for register clock pins. Each clock port drives a BUFx12
+beside its pin, with a BUFx12 repeater every 60 um towards the farthest
+load, because the port's own driver (BUFx2) cannot drive the wire to the
+tree root. Each macro's clock pins are driven by a BUFx12 beside the macro,
+which a BUFx4 beside the nearest register leaf buffer feeds from the same
+net as that leaf buffer.
 
 10 Scan
 =======

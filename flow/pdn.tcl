@@ -65,7 +65,7 @@ add_pdn_connect -grid srams -layers {M4 M5}
 # A register file's current leaves through the V5 cuts where M5 crosses
 # the M6 straps. One core strap gives two cuts a crossing, which alone
 # dropped 30 mV, so each register file gets four strap pairs of 0.312 um
-# with four cuts at each M6 crossing.
+# with five cuts at each M6 crossing.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells [list $buffer_master] \
     -orient {R0 MX MY R180} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid register_files -layer M5 -width $rf_strap_width -pitch $rf_strap_pitch \
