@@ -208,56 +208,91 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
 # The port's driver saw the whole wire to the tree root, 128 um from the
 # clk_core pin, with 90 ps of slew at TT. A strong buffer beside each
 # clock pin now drives the wire, and a repeater every 60 um towards the
-# farthest load takes the loads beyond it.
+# farthest load takes the loads beyond it. A load left behind gets a
+# buffer of its own beside it for each repeater, so that every branch of
+# the built tree keeps the same number of stages and its balance.
 set port_buffer         BUFx12_ASAP7_75t_L
 set port_buffer_spacing [expr {60.0 * $dbu}]
 set core_box            [$block getCoreArea]
 
-proc load_distance {iterm x y} {
-    lassign [$iterm getAvgXY] found load_x load_y
-    return [expr {abs($load_x - $x) + abs($load_y - $y)}]
+# Loads beyond one spacing from x y, and the farthest of them
+proc far_loads {iterms x y} {
+    global port_buffer_spacing
+    set far {}
+    set farthest ""
+    set farthest_distance 0
+    foreach iterm $iterms {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$distance <= $port_buffer_spacing} continue
+        lappend far $iterm
+        if {$distance > $farthest_distance} {
+            set farthest $iterm
+            set farthest_distance $distance
+        }
+    }
+    return [list $far $farthest $farthest_distance]
+}
+
+proc next_stop {x y farthest distance} {
+    global port_buffer_spacing
+    lassign [$farthest getAvgXY] found target_x target_y
+    set step [expr {double($port_buffer_spacing) / $distance}]
+    return [list [expr {round($x + ($target_x - $x) * $step)}] [expr {round($y + ($target_y - $y) * $step)}]]
 }
 
 foreach clock {clk_core clk_cfg} {
     set bterm   [$block findBTerm $clock]
     set pin_box [$bterm getBBox]
-    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - 2 * $dbu)}]
-    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - $dbu)}]
+    set port_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - 2 * $dbu)}]
+    set port_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - $dbu)}]
+
+    # number of repeaters
+    set total 0
+    set x $port_x
+    set y $port_y
+    set loads [[$bterm getNet] getITerms]
+    while {1} {
+        lassign [far_loads $loads $x $y] far farthest distance
+        if {$farthest eq ""} break
+        lassign [next_stop $x $y $farthest $distance] x y
+        set loads $far
+        incr total
+    }
+
+    set x $port_x
+    set y $port_y
     set loads [[$bterm getNet] getITerms]
     insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name ${clock}_port_buffer -net_name ${clock}_port_net
-    set repeaters 0
-    while {1} {
+    for {set stage 0} {$stage < $total} {incr stage} {
         set net [[lindex $loads 0] getNet]
-        set far {}
-        set farthest ""
+        lassign [far_loads [$net getITerms] $x $y] far farthest distance
+        lassign [next_stop $x $y $farthest $distance] x y
+        set load_pins {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            set distance [load_distance $iterm $x $y]
-            if {$distance <= $port_buffer_spacing} continue
-            lappend far $iterm
-            if {$farthest eq "" || $distance > $farthest_distance} {
-                set farthest $iterm
-                set farthest_distance $distance
+            set load_pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[lsearch -exact $far $iterm] >= 0} {
+                lappend load_pins $load_pin
+                continue
             }
-        }
-        if {$farthest eq ""} break
-        lassign [$farthest getAvgXY] found target_x target_y
-        set step [expr {double($port_buffer_spacing) / $farthest_distance}]
-        set x [expr {round($x + ($target_x - $x) * $step)}]
-        set y [expr {round($y + ($target_y - $y) * $step)}]
-        set load_pins {}
-        foreach iterm $far {
-            lappend load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            lassign [$iterm getAvgXY] found near_x near_y
+            for {set extra $stage} {$extra < $total} {incr extra} {
+                insert_buffer -net [[$iterm getNet] getName] -load_pins [list $load_pin] \
+                    -buffer_cell $port_buffer \
+                    -location [list [expr {double($near_x) / $dbu}] [expr {double($near_y) / $dbu}]] \
+                    -buffer_name ${clock}_port_buffer -net_name ${clock}_port_net
+            }
         }
         insert_buffer -net [$net getName] -load_pins $load_pins -buffer_cell $port_buffer \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name ${clock}_port_buffer -net_name ${clock}_port_net
         set loads $far
-        incr repeaters
     }
-    puts "cts: $clock port buffer and $repeaters repeaters"
+    puts "cts: $clock port buffer and $total repeaters"
 }
 
 #----------------------------------------------------------
