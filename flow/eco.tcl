@@ -100,8 +100,15 @@ proc instance_states {} {
 }
 
 if {$timing_misses} {
-    # Decap and filler cells are taken out to make room, and the rows are
-    # filled again after legalization, ahead of the router.
+    # Decap and filler cells are taken out to make room, and put back after
+    # legalization, ahead of the router.
+    set spacers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            lappend spacers [list [$inst getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
     remove_fillers
     set before [instance_states]
 
@@ -180,20 +187,78 @@ if {$timing_misses} {
     }
     global_route -end_incremental
 
-    # The placer's own fill pass sees the legalized cells. Cells placed
-    # by hand after legalization are not in its grid and would be
-    # overlapped.
-    set decap_cells {
-        DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-        DECAPx2_ASAP7_75t_L  DECAPx1_ASAP7_75t_L
+    # Each spacer goes back where it stood if its sites are still free.
+    # The rest of its span is closed with plain fillers, which have no metal
+    # but the rails. Refilling the rows with decaps instead put new M1
+    # shapes beside unchanged flops, and the router then found no access to
+    # one of their pins (DRT-1231). The placer's own fill pass can't be used
+    # here, since its grid does not hold cells created after legalization.
+    set occupied {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
     }
-    set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-    filler_placement -prefix DECAP_ [concat $decap_cells $fill_cells]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+    foreach row [$block getRows] {
+        set row_y [[$row getBBox] yMin]
+        foreach inst $macros {
+            set box [$inst getBBox]
+            if {[$box yMin] < $row_y && [$box yMax] > $row_y} {
+                dict lappend occupied $row_y [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set db [ord::get_db]
+    set filler_wide   [$db findMaster FILLER_ASAP7_75t_L]
+    set filler_narrow [$db findMaster FILLERxp5_ASAP7_75t_L]
+    set restored 0
+    set filled   0
+    foreach spacer $spacers {
+        lassign $spacer name master_name x y orient
+        set master [$db findMaster $master_name]
+        set x_end  [expr {$x + [$master getWidth]}]
+        set spans  {}
+        if {[dict exists $occupied $y]} {
+            foreach span [dict get $occupied $y] {
+                if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} { lappend spans $span }
+            }
+        }
+        if {[llength $spans] == 0} {
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            dict lappend occupied $y [list $x $x_end]
+            incr restored
+            continue
+        }
+        set cursor $x
+        foreach span [concat [lsort -integer -index 0 $spans] [list [list $x_end $x_end]]] {
+            while {$cursor < [lindex $span 0] && $cursor < $x_end} {
+                set filler $filler_narrow
+                if {$cursor + [$filler_wide getWidth] <= min([lindex $span 0], $x_end)} {
+                    set filler $filler_wide
+                }
+                set inst [odb::dbInst_create $block $filler "FILLER_ECO_$filled"]
+                $inst setOrient $orient
+                $inst setLocation $cursor $y
+                $inst setPlacementStatus PLACED
+                dict lappend occupied $y [list $cursor [expr {$cursor + [$filler getWidth]}]]
+                set cursor [expr {$cursor + [$filler getWidth]}]
+                incr filled
+            }
+            set cursor [expr {max($cursor, [lindex $span 1])}]
+        }
+    }
 
     # Supply pins of the new cells and spacers must be on their nets before
     # routing, or the router sees their rails as foreign metal.
     global_connect
-    puts $summary [format "repair  cells changed %d  nets rerouted %d" [dict size $changed] $rerouted]
+    puts $summary [format "repair  cells changed %d  nets rerouted %d  spacers restored %d of %d  fillers %d" \
+        [dict size $changed] $rerouted $restored [llength $spacers] $filled]
 }
 
 #----------------------------------------------------------
@@ -212,6 +277,21 @@ if {$timing_misses || $route_violations > 0} {
         }
     }
 
+    # Signal wires are routed again in full along the kept guides. An
+    # incremental route of only the touched nets stopped on a pin without
+    # an access point (DRT-1231) beside the old wires of untouched nets, and
+    # after clearing those it ended at 479 violations (run R07). The clock
+    # wires stay as they were routed.
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts $summary "route   $cleared signal nets routed again"
     set drc_report [file join $out_dir 6_eco_drc.rpt]
     detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
     set channel [open $drc_report]
