@@ -76,6 +76,26 @@ scripts and not the frozen design.
      - 0
      - 0
      - as R04 after repair and the tree
+   * - R06
+     - 7784b98 (flow 0183c43)
+     - GDS and whole sign-off run
+     - +70.0 (sign-off +69.97)
+     - included
+     - 0
+     - +21.5 / +3.4 (sign-off)
+     - 0
+     - 0
+     - 40,639 cells, 55.72% (sign-off placement)
+   * - R07
+     - 7784b98 (flow 8d21657)
+     - GDS, hand-off views and whole sign-off run
+     - +25.1 (global route), +60.6 (sign-off +60.57)
+     - included
+     - 0
+     - +17.3 / -0.78 (sign-off)
+     - 0
+     - 0
+     - 40,435 cells, 55.66% (sign-off placement)
 
 R05 ran the clock-tree and routing scripts as they stood shortly before
 commit d258eea, which changed flow/cts.tcl again, so its figures are not
@@ -136,3 +156,138 @@ hold at FF (TNS -12.6 ps), with no slew or capacitance violation. The FF
 hold miss is the work of the ECO stage, which has not yet completed on
 this database. What was not run: the ECO, the GDS, and the sign-off
 command's layout, timing, power, drop and deck checks.
+
+2.6 R06, first whole sign-off run
+---------------------------------
+
+The committed flow was run from synthesis to GDS (``make gds THREADS=8`` in
+build/flow, and once more at six threads in a second folder, with the same
+figures). The ECO stage of R05 had stopped on DRT-1231; with the clock
+nets' spacing rule taken off before the incremental route it now routes,
+but its first version then failed the placement check, because fillers
+were placed over decaps that the script had put back by hand and that the
+placer's grid did not hold::
+
+    FILLER_9_9 (FILLER_ASAP7_75t_L) overlaps DECAP_9_9 (FILLER_ASAP7_75t_L)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The stage now refills the rows with the placer after legalization and
+repairs hold to a 5 ps margin. Its summary::
+
+    before   ss setup    70.0 hold     1.4  ff setup   367.6 hold    -3.0
+    repair  cells changed 17  nets rerouted 577
+    after   routing violations 0
+    after    ss setup    70.0 hold    21.3  ff setup   367.7 hold     3.4
+
+The whole sign-off run (``signoff run``, both modes, SS, TT and FF) then
+passed 24 checks and failed four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause and fix
+   * - structure
+     - 10 constant outputs, 23 unread inputs not listed
+     - specified ports (response bit 0, reserved sideband bits, address
+       bits 1:0, protection type); listed under ``[[allow]]``
+   * - slack
+     - setup +69.97 ps, hold +3.39 ps; the pending hold row had nothing
+       under it
+     - row removed
+   * - clocks
+     - one register clock pin at 64.2 ps at TT (bar 60 ps)
+     - a feed net stretched by macro clock buffers; see R07
+   * - ir
+     - VDD 5.02% (35.1 mV), VSS 3.76% (26.3 mV), limit 3%
+     - register-file current through two-cut V5 arrays; see R07
+
+Bench, coverage, mutants, gate simulation, equivalence, crossings,
+electrical, routing (0 violations), DRC (sampled, 0 judged markers), LVS,
+power (132.5 mW, of which 108.3 mW in macros) and the port skew checks
+passed. The drop map of the analysis showed 20 to 35 mV only over the
+eight register files and at most 7 mV elsewhere. A register file draws
+7.1 mW (its Liberty power on the workload and the 1.2 mW of the
+specification), and its VDD current left M5 through two V5 arrays of two
+cuts each. On the R06 routing, rebuilt with four 0.312 um strap pairs over
+each register file, sign-off's power and ir checks read 2.10% on VDD and
+2.29% on VSS.
+
+The project's own clock slew check had never run on a layout: it asked the
+timer for the net of a port (STA-0100), and its bad-input case counted that
+error as the expected failure. The check and the case were fixed. Run on
+R06, the check found 39 tree pins over 60 ps at TT, up to 110.8 ps at the
+macro clock buffers and 90.3 ps at the clk_core root input, which the
+tree of R07 addresses. The clock balance check read a gap of +28.5 ps
+(limit 30 ps), the Vt mix 0% SLVT, the straps 9.22% of M6 and 14.17% of
+M7 tracks, and the GDS layer scan found no layer above M7.
+
+2.7 R07, register-file grid and clock tree fixes
+------------------------------------------------
+
+R07 was built with ``make gds handoff THREADS=8`` from synthesis, with the
+register-file straps of pdn.tcl, clock port buffers and two-stage macro
+clock feeds in cts.tcl, and then ran the whole sign-off command with
+``--record``. Its first clock tree put repeaters only on the far branch of
+the clk_core port net, which left the tree's own delay buffer near the pin
+one stage short and pulled the west port registers to -45.9 ps of the mean
+at SS (window 47 ps). The run was stopped after the tree, and each load
+left behind now gets as many buffers as the repeaters that it skips
+(worst port register offset -13.2 ps after the tree).
+
+Global routing had no overflow and +25.1 ps of setup after repair. The
+finished layout read -1.7 ps of hold at SS and -9.8 ps at FF, so the ECO
+stage repaired 23 cells. Its incremental route of the touched nets stopped
+on a flop that the repair had not touched::
+
+    [ERROR DRT-1231] Pin u_slot_xbar.data_read\[2\]$_DFF_P_/SE does not have access point
+
+Refilling the rows with decaps was ruled out first (the spacers now go
+back where they stood, and the same error came). Clearing the nets of the
+flop's neighbours and routing again ended at 479 violations (208 shorts).
+The stage now routes every signal net again along the kept guides, with
+the clock wires kept, which took 24 minutes and gave 0 violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R06
+     - R07
+   * - Setup at SS, sign-off
+     - +69.97 ps
+     - +60.57 ps
+   * - Hold at SS / FF, sign-off
+     - +21.48 / +3.39 ps
+     - +17.26 / -0.78 ps
+   * - Register clock pin slew at TT, sign-off
+     - 64.2 ps (1 over 60)
+     - 20.1 ps
+   * - Port register skew at SS, sign-off
+     - 32.9 ps
+     - 29.8 ps (limit 47.05)
+   * - Static drop VDD / VSS, sign-off
+     - 5.02 / 3.76%
+     - 2.10 / 2.57%
+   * - Power at TT, workload
+     - 132.5 mW
+     - 132.6 mW
+   * - Own clock slew check, tree pins over 60 ps at TT
+     - 39 (up to 110.8 ps)
+     - 1 (72.8 ps)
+   * - Clock balance gap at SS
+     - +28.5 ps
+     - +2.3 ps
+
+The sign-off verdict is FAIL on slack alone: three endpoints in lane 3
+miss hold at FF by up to 0.78 ps (TNS 1.1 ps), register to the write data
+of a routing-table SRAM, in both modes. These paths rest on the SRAM's
+typical-only view, and the ECO's own extraction read -0.8 ps, so its 5 ps
+margin was not reached after the full reroute. Every other check of the
+command passed, DRC on its sampled windows included, and so did the
+project's own checks except the clock slew check, which finds the clock
+pin of lane 0's routing-table SRAM at 72.8 ps at TT. That macro's clock
+buffer could not be placed in the channel beside its pin, near the north
+edge, and was legalized 43 um away. Both misses stand in signoff/pending.
+

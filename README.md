@@ -11,7 +11,7 @@ port controller under their own credits. An AXI4-Lite slave on clk_cfg
 built with `LANES = 4` on ASAP7 with a seven-metal stack (no M8 or M9), with
 twenty FakeRAM macros.
 
-![Placed layout of the frozen RTL (run R04)](doc/images/placed.png)
+![Routed layout (run R07), written by flow/abstract.tcl](doc/images/routed.png)
 
 The specification is doc/interface.rst (ports, registers, conflicts) and
 doc/plan.rst (pipeline, clocking, floorplan, grid, budgets). The review
@@ -20,40 +20,54 @@ doc/model.rst, and runs/runs.rst records the runs.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 7784b98. The
-functional checks of the sign-off command pass, and the full-size design is
-placed, routed and finished at the real clocks. A whole sign-off run in
-both modes and at every corner has not been made yet, so no layout, timing,
-power, drop, DRC or LVS check of the command has judged the layout; those
-items stand open in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 7784b98, and
+the figures below come from run R07, built with the flow of commit 8d21657
+(`make gds handoff THREADS=8`, then `signoff run --record`). The whole
+sign-off run in both modes at SS, TT and FF gives SIGNOFF FAIL on one
+check: hold at FF misses by 0.78 ps on three endpoints. Every other check
+of the command passes, and so does every own check except the clock slew
+check, which finds one macro clock pin at 72.8 ps at TT. Both misses stand
+in signoff/pending.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 544 Gb/s | 544 Gb/s (2,000 sectors in 2,000 cycles) | signoff bench, ba94f4b |
-| Bench, coverage, mutants | every run, 90% lines and branches, 85% / 70% mutants | 13 of 13 items; coverage pass; mutants pass (2 survivors) | signoff check-rtl in a clean clone, d258eea |
-| Latency, pins to class buffer | at most 9 cycles | 8 edges for all 1,600 sectors | check-latency, d258eea |
-| Control outputs after reset | never unknown | 14 bits known for 797 cycles | check-xprop (Icarus), d258eea |
-| clk_core setup at SS, placed | WNS within 47 ps of 0 | +141.7 ps | R04, 7784b98 |
-| clk_cfg setup at SS, placed | as above | +210.3 ps | R04, 7784b98 |
-| Setup at SS, finished layout | WNS at least 0 | +80.7 ps | R05, 7784b98 (flow scripts before d258eea) |
-| Hold at SS and FF, finished layout | at least 0 | +2.2 ps at SS, -4.6 ps at FF (TNS -12.6 ps) | R05, as above |
-| Outline | 1.5:1 at 52% | core 135.54 x 203.31 um, 52.19% | R04, 7784b98 |
-| Vt mix | SLVT at most 25% | 0% | R04, 7784b98 |
-| Strap share | M7 at most 20%, M6 at most 10% | 14.1% and 9.1% of tracks | check-straps on R02 routing |
-| Static IR drop | 3% per rail | not measured | open |
-| No shape above M7 | none | technology has no layer above M7; GDS not scanned | open |
-| Timing in every mode and corner with extracted parasitics | no negative slack | not run by the sign-off command | open |
+| Throughput | at least 544 Gb/s | 544 Gb/s | sign-off bench, R07 |
+| Bench, coverage, mutants | every run; 90% lines and branches | 13 of 13 runs; 99.4% lines, 98.1% branches; mutants 93.3% (2 survivors) | sign-off, R07 |
+| Latency, pins to class buffer | at most 9 cycles | 8 edges for all 1,600 sectors | check-latency, 8d21657 |
+| Control outputs after reset | never unknown | 14 bits known for 797 cycles | check-xprop (Icarus), 8d21657 |
+| Setup at SS, both modes | at least 0 | +60.6 ps (func) | sign-off, R07 |
+| Hold at SS and FF, both modes | at least 0 | +17.3 ps at SS, **-0.78 ps at FF** (3 endpoints) | sign-off, R07 |
+| Port registers to clock mean | within 47 ps | 29.8 ps at SS | sign-off, R07 |
+| Register clock pin slew at TT | at most 60 ps | 20.1 ps | sign-off, R07 |
+| Slew at every clock tree pin at TT | at most 60 ps (own bar) | **72.8 ps** at one macro clock pin | check-clocks, R07 |
+| clk_cfg to clk_core mean insertion at SS | within 30 ps | +2.3 ps | check-clocks, R07 |
+| Outline | 1.5:1 at 52% | core 135.54 x 203.31 um, 52.19% at floorplan, 55.66% final | R07 |
+| Vt mix | SLVT at most 25% | 0% | check-vt, R07 |
+| Strap share | M7 at most 20%, M6 at most 10% | 14.17% and 9.33% of tracks | check-straps, R07 |
+| Static IR drop | 3% per rail | 2.10% VDD, 2.57% VSS (estimate, FakeRAM power) | sign-off, R07 |
+| Routing and DRC | no violation | 0 router violations, 0 judged DRC markers | sign-off, R07 |
+| No shape above M7 | none | 39 layers, none above M7 | check-gds, R07 |
+| Scan | 16 chains flush | 16 chains of 442 to 443 flops flush | check-scan on the final netlist, R07 |
 
-Cell counts at synthesis (R04): 32,951 instances, 7,084 flops, 95 clock
-gates and 20 macros; 36,762 instances after placement with 2,868 taps.
-`LANES` is 4, the largest value allowed, because it gives the count
-nearest the planned 50,000 instances.
+Cell counts at synthesis: 32,951 instances, 7,084 flops, 95 clock gates
+and 20 macros (R04 and R07). `LANES` is 4, the largest value allowed,
+because it gives the count nearest the planned 50,000 instances. Macro
+power and every path through a macro rest on the FakeRAM views, which
+have a typical corner only, so those figures are estimates.
 
 ## Open items
 
-- The whole sign-off run (issue of the first full pass) has not been made.
-  Hold at FF misses by 4.6 ps on the finished layout of R05, and the ECO
-  stage that is meant to mend it stopped on DRT-1231 in its first trial.
+- Hold at FF: -0.78 ps on three register-to-SRAM write data paths in lane
+  3 (TNS -1.1 ps), in both modes. The ECO stage repairs hold to a 5 ps
+  margin with its own extraction, but after it routes every signal net
+  again the margin is gone. The next step is a second ECO round on the
+  routed database with sign-off's parasitics (`ECO_SPEF`).
+- Clock slew at lane 0's routing-table SRAM clock pin: 72.8 ps at TT
+  against the 60 ps that the own check applies to every tree pin (the
+  sign-off bar on register clock pins is met at 20.1 ps). Its buffer has
+  no legal site beside the pin near the north edge.
+- The ECO stage routes every signal net again (24 minutes), because the
+  incremental route stopped on DRT-1231 and then left 479 violations.
 - Two mutants survive: an inverted clock at one class-buffer entry's clock
   gate and an idle register-file read enable. They are inside the bars.
 - The Murphi pipeline model checks framing by counted position; the RTL
@@ -61,8 +75,9 @@ nearest the planned 50,000 instances.
   extra ingress credit after a corrupted index (DR-17).
 - With fewer than four lanes the access gap of DR-18 would apply; the
   design is built with four.
-- North-edge M7 straps stop 0.27 um short of the die edge to clear the
-  north pins.
+- DRC runs on the sign-off command's sampled windows (59 of 294 in R07),
+  and LVS on ASAP7 traces metal to the cells' pins only, as the command
+  states. Macro timing and power rest on typical-only FakeRAM views.
 
 ## Building and testing
 
@@ -70,8 +85,16 @@ The test command is `make ci` (what .ci/run calls): the sign-off command's
 lock, design, bench, coverage and mutants checks, the latency and
 four-state reset checks, synthesis through placement and scan stitching,
 `signoff run --early` on the placed database, the floorplan check and its
-failing cases. `make signoff` builds to GDS, runs the sign-off command and
-every own check. `make model` runs the Murphi models (outside CI).
+failing cases.
+
+`make signoff` builds to GDS and the hand-off views, runs the sign-off
+command in both modes at every corner, then the project's own checks and
+their failing cases: scan flush on the final netlist, Vt mix, strap track
+share, GDS layer scan, clock slew at every tree pin and clock balance. It
+took about two hours at eight threads in R07. `make handoff` writes
+build/handoff/: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF,
+both SDC modes and the seven-metal set-up script. `make model` runs the
+Murphi models (outside CI).
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
 yosys with read_slang, openroad and sta, Verilator 5, Icarus Verilog,
