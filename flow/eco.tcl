@@ -71,10 +71,12 @@ set summary [open [file join $out_dir 6_eco_summary.rpt] w]
 puts $summary [timing_line before]
 puts $summary "before  routing violations $route_violations"
 
-# Hold is repaired to a small margin, because sign-off extracts the layout
-# again and reads a few picoseconds differently from the flow.
+# Hold is repaired to a margin, because the signal nets are routed again
+# after repair and sign-off extracts the layout once more. In run R07 a
+# 5 ps margin at repair became -0.8 ps at FF after the reroute, on a
+# register-to-SRAM write data path, so the margin is twice the change seen.
 set setup_margin 0
-set hold_margin  5
+set hold_margin  12
 
 set timing_misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin
                          || [sta::max_slew_violation_count] > 0

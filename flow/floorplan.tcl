@@ -131,14 +131,19 @@ proc place_lane_rows {} {
     set core_bot [expr {$core_bot + $track_margin}]
     set gap [expr {(($core_top - $core_bot) - $rows * $lane_height) / ($rows - 1)}]
 
-    # lane 0 at the north, each row flush with the east edge
+    # lane 0 at the north, each row flush with the east edge. The clock
+    # pin lies at the top of each table macro, so the north row is mirrored
+    # (MX) to turn its clock pins towards the rows below it. Facing the core
+    # edge, they had no row within reach, and the clock buffer of lane 0's
+    # route macro stood 43 um away with 72.8 ps of slew at its pin (run R07).
     dict for {lane roles} $lane_macros {
         set y [expr {$core_top - $lane_height - $lane * ($lane_height + $gap)}]
         set x $core_right
+        set orient [expr {$lane == 0 ? "MX" : "R0"}]
         foreach role [lreverse $lane_row_order] {
             set inst [dict get $roles $role]
             set x [expr {$x - [[$inst getMaster] getWidth] / double($dbu)}]
-            place_facing_west $inst $x $y
+            place_facing_west $inst $x $y $orient
             set x [expr {$x - $macro_channel}]
         }
     }
@@ -164,12 +169,13 @@ proc place_buffer_banks {} {
     }
 }
 
-# Places a macro in R0, so that its left-edge pins face west. place_macro
-# moves it by up to half a track so that the pins sit on M4 tracks, which
-# is why rows at the core edge are asked for slightly inside it.
-proc place_facing_west {inst x y} {
+# Places a macro in R0 or MX, so that its left-edge pins face west.
+# place_macro moves it by up to half a track so that the pins sit on M4
+# tracks, which is why rows at the core edge are asked for slightly inside
+# it.
+proc place_facing_west {inst x y {orient R0}} {
     $inst setPlacementStatus NONE
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 
 proc tap_area {} {
