@@ -4,6 +4,8 @@
 SHELL   := /bin/bash
 THREADS ?= 8
 SIGNOFF ?= signoff
+# for example SIGNOFF_FLAGS=--record, to write the run's figures to runs/
+SIGNOFF_FLAGS ?=
 CONFIG  := signoff/lumajang_hte.toml
 
 .PHONY: all ci check-rtl early signoff signoff-run clean
@@ -34,7 +36,7 @@ signoff: gds handoff
 
 signoff-run:
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in check-latency check-xprop own-checks check-clocks check-selftest backend-cases; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
