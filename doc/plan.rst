@@ -101,9 +101,10 @@ hte_cfg_slave      u_cfg_slave             clk_cfg    AXI4-Lite slave, remap sta
 Each lane holds ``u_route`` (hte_sram_256x32) and ``u_remap_even`` and
 ``u_remap_odd`` (hte_sram_256x64). The class buffer holds ``g_bank[k].u_rf``
 (hte_rf_64x64) for k = 0 to 7, and bank k stores bits [64k+63:64k] of every
-sector. The macro inside each wrapper is ``u_macro``, and every wrapper holds
-its chip enables low while scan_en is 1 so that scan shift leaves the
-contents unchanged. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind
+sector. The macro inside each wrapper is ``u_macro``. A macro port is
+enabled only in a cycle that accesses it, and every wrapper holds its chip
+enables low while scan_en is 1 so that scan shift leaves the contents
+unchanged. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind
 hte_clock_gate, with SE on scan_en.
 
 4 Clocking and resets

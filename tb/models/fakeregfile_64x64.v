@@ -29,4 +29,19 @@ module fakeregfile_64x64 (
     end
   end
 
+  // idle read check
+  // Egress walks the four entries of a flit in order and never reads one
+  // entry in two cycles running, so a repeat means the port was left on
+  // while idle.
+  reg       previous_read    = 1'b0;
+  reg [5:0] previous_address = 6'd0;
+
+  always @(posedge rclk) begin
+    if (ren_in && previous_read && raddr_in == previous_address) begin
+      $error("read port enabled at entry %0d in two cycles running", raddr_in);
+    end
+    previous_read    <= ren_in;
+    previous_address <= raddr_in;
+  end
+
 endmodule
