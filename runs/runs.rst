@@ -291,3 +291,60 @@ pin of lane 0's routing-table SRAM at 72.8 ps at TT. That macro's clock
 buffer could not be placed in the channel beside its pin, near the north
 edge, and was legalized 43 um away. Both misses stand in signoff/pending.
 
+
+2.8 Mutant survivors of R07
+---------------------------
+
+R07 left two of the 50 drawn mutants alive, both among the 30 drawn over
+all modules. Each was traced through the RTL and the macro models to find
+whether any port can show it.
+
+The first holds the read enable of class-buffer bank 0 at 1, so that the
+macro reads in every cycle. Egress loads its output registers only in the
+cycle after a read that it asked for, so the extra read data never reaches
+out_data, and the reference model already fails a run whose out_data moves
+while out_valid is low. The register-file model (eb89aeb) now fails a run
+when its read port is enabled for one entry in two cycles running. Egress
+never does that, because it reads the four entries of a flit in order, and
+the plan states that a macro port is enabled only in a cycle that accesses
+it. The same fault made by hand in a copy of the RTL stopped the workload
+run in the idle cycles of the first reset, and so did the mutant::
+
+    %Error: fakeregfile_64x64.v:41: Assertion failed in hte_tb.dut.u_class_buffer.g_bank[0].u_rf.u_macro: read port enabled at entry 0 in two cycles running
+
+The second inverts clk_core at the clock pin of the gate of entry 20
+(sector 0 of request slot 5). That entry's slot types and flags then load
+at the falling edge, with the values that the rising edge would take. Only
+the egress sideband register reads them, and only while egress reads entry
+20. That read comes at least two cycles after the last flag load of its
+flit, and the slot is written again only after its flit has left and a new
+sector 0 has passed the eight pipeline edges, so the early load is never
+sampled and no port can show the mutant. A check bound into the clock gate
+cell caught it, but the sign-off design check rejects a bench that reaches
+inside the design (``bench/inside``), so that check was not kept. The
+mutant remains a survivor inside the bars.
+
+The bench, coverage and mutants checks before and after the model change
+are compared in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R07
+     - After eb89aeb
+   * - Mutants caught over all modules
+     - 28 of 30
+     - 29 of 30
+   * - Mutants caught in control logic
+     - 20 of 20
+     - 20 of 20
+   * - Mutants caught, another draw (seed 7)
+     - not run
+     - 30 of 30 and 20 of 20
+   * - Lines and branches covered
+     - 99.4% and 98.1%
+     - 99.4% and 98.1%
+   * - Bench runs passed
+     - 13 of 13
+     - 13 of 13

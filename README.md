@@ -68,8 +68,12 @@ have a typical corner only, so those figures are estimates.
   no legal site beside the pin near the north edge.
 - The ECO stage routes every signal net again (24 minutes), because the
   incremental route stopped on DRT-1231 and then left 479 violations.
-- Two mutants survive: an inverted clock at one class-buffer entry's clock
-  gate and an idle register-file read enable. They are inside the bars.
+- One mutant of the sign-off draw survives: clk_core inverted at the clock
+  gate of class-buffer entry 20, which loads that entry's flags half a
+  cycle early. They are never read in a cycle in which they load, so no
+  port shows it, and the bench may not look inside the design. It is
+  inside the bars. R07's other survivor, an idle register-file read
+  enable, is now caught by the register-file model (runs/runs.rst, 2.8).
 - The Murphi pipeline model checks framing by counted position; the RTL
   frames by index as the port interface specifies, which can return one
   extra ingress credit after a corrupted index (DR-17).
