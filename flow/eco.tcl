@@ -114,8 +114,11 @@ if {$timing_misses} {
     remove_fillers
     set before [instance_states]
 
+    # Slew and load are repaired with a margin, since the reroute below
+    # lengthens some wires. In run R08 an INVx1 left at 321 ps on a
+    # 100 um net against the 320 ps limit after it.
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin $setup_margin
     unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
     repair_timing -hold -hold_margin $hold_margin
