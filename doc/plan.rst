@@ -251,7 +251,8 @@ at the north. A row holds u_route and the two remap banks side by side,
 each with its M4 pins facing west and a 5 um pin channel west of every
 macro. Rows 1 to 3 stand in R0; lane 0 is mirrored (MX), since the clock
 pin lies at the top of these macros, and at the north edge it had no row
-within reach (run R07: 72.8 ps of slew at one clock pin). The rows are 42 um tall with 5 um between them.
+within reach (72.8 ps of slew at one clock pin in run R07). The rows are
+42 um tall with 5 um between them.
 
 * Row width = 8.36 + 16.72 + 16.72 + 3 x 5 = 56.8 um, from x = 85.2 um to
   the east edge at 142 um.

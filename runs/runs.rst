@@ -348,3 +348,37 @@ are compared in the table below.
    * - Bench runs passed
      - 13 of 13
      - 13 of 13
+
+2.9 R08, make signoff from a clean checkout
+-------------------------------------------
+
+R08 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of
+commit 5affbcd, with build/ linked to an empty folder. It ran end to end,
+from the technology file and synthesis through the hand-off views, the
+sign-off command and the project's own checks, in 125 minutes. Two changes
+were made for the misses of R07. Lane 0's macro row is mirrored (MX), so
+that its clock pins face the rows above lane 1 instead of the north edge,
+and the ECO stage repairs hold to a 12 ps margin instead of 5 ps. After
+the tree every macro clock buffer stood within 5 um of its pin, where lane
+0's routing-table buffer had been 43 um away.
+
+The ECO stage repaired hold on 1,016 cells and routed the signal nets
+again::
+
+    before   ss setup    83.3 hold    10.0  ff setup   365.0 hold    -0.1  slew 0  cap 0
+    repair  cells changed 1016  nets rerouted 23920  spacers restored 62434 of 63955  fillers 3441
+    after   routing violations 0
+    after    ss setup    66.3 hold     8.8  ff setup   362.3 hold     2.3  slew 1  cap 0
+
+The sign-off verdict was FAIL on two checks. Hold now passed at +2.33 ps
+at FF, so the pending hold row had nothing under it. The reroute had
+lengthened one net past the Liberty slew limit at SS, in both modes::
+
+    fail slew/func/SS: 1 pins over; worst place2327/A 0.321 ns (at most 0.32)
+
+The pin is the far load of ``access_data[22]``, which an INVx1 drives over
+100 um to four loads. The ECO stage now repairs slew and load with a 20%
+margin ahead of the reroute (fc56826), and the stage was run again as R09.
+The own clock slew check passed with its worst tree pin at 59.8 ps at TT,
+the input of the macro feed buffer beside leaf 142 on a level-4 tree net
+that carries seven such feeds. Every other own check passed.
