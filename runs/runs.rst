@@ -96,6 +96,26 @@ scripts and not the frozen design.
      - 0
      - 0
      - 40,435 cells, 55.66% (sign-off placement)
+   * - R08
+     - 7784b98 (flow 5affbcd)
+     - clean make signoff
+     - +52.1 (global route), +66.3 (sign-off +66.34)
+     - included
+     - 0
+     - +8.8 / +2.3 (sign-off)
+     - 0
+     - 0
+     - 41,127 cells, 55.90% (sign-off placement)
+   * - R09
+     - 7784b98 (flow fc56826)
+     - ECO to sign-off on R08
+     - +76.5 (sign-off +76.49)
+     - included
+     - 0
+     - +10.4 / +2.8 (sign-off)
+     - 0
+     - 0
+     - 41,168 cells, 55.92% (sign-off placement)
 
 R05 ran the clock-tree and routing scripts as they stood shortly before
 commit d258eea, which changed flow/cts.tcl again, so its figures are not
@@ -382,3 +402,70 @@ margin ahead of the reroute (fc56826), and the stage was run again as R09.
 The own clock slew check passed with its worst tree pin at 59.8 ps at TT,
 the input of the macro feed buffer beside leaf 142 on a level-4 tree net
 that carries seven such feeds. Every other own check passed.
+
+2.10 R09, ECO with a slew margin
+--------------------------------
+
+R09 copied R08's build folder and ran ``make gds handoff THREADS=8`` with
+the ECO script of commit fc56826, so only the ECO stage and what follows
+it were run again. ``make signoff-run SIGNOFF_FLAGS=--record`` then ran the
+whole sign-off command and the own checks, with the pending rows of R07
+removed (ab26101). The ECO summary::
+
+    before   ss setup    83.3 hold    10.0  ff setup   365.0 hold    -0.1  slew 0  cap 0
+    repair  cells changed 1059  nets rerouted 25622  spacers restored 62366 of 63955  fillers 3557
+    after   routing violations 0
+    after    ss setup    76.5 hold    10.4  ff setup   361.5 hold     2.8  slew 0  cap 0
+
+The verdict was SIGNOFF PASS with 27 checks passed. Lock, frozen, antenna,
+rebuilt, levels, faults and record had nothing to judge; the lock check
+found no locked limits beside the clone, and passes from the project's
+root. Every own check passed as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R07
+     - R08
+     - R09
+   * - Setup at SS, sign-off
+     - +60.57 ps
+     - +66.34 ps
+     - +76.49 ps
+   * - Hold at SS / FF, sign-off
+     - +17.26 / -0.78 ps
+     - +8.85 / +2.33 ps
+     - +10.37 / +2.80 ps
+   * - Worst slew against the Liberty limit at SS
+     - passed
+     - 321 ps (limit 320)
+     - 262 ps
+   * - Register clock pin slew at TT, sign-off
+     - 20.1 ps
+     - 25.9 ps
+     - 25.6 ps
+   * - Port register skew at SS, sign-off
+     - 29.8 ps
+     - 34.2 ps
+     - 34.3 ps
+   * - Own clock slew check, worst tree pin at TT
+     - 72.8 ps
+     - 59.8 ps
+     - 59.4 ps
+   * - Clock balance gap at SS
+     - +2.3 ps
+     - -16.9 ps
+     - -16.3 ps
+   * - Static drop VDD / VSS, sign-off
+     - 2.10 / 2.57%
+     - 2.10 / 1.42%
+     - 2.10 / 1.42%
+   * - Mutants caught over all modules
+     - 28 of 30
+     - 28 of 30
+     - 29 of 30
+
+R08 ran the bench of 5affbcd, before the register-file model check of
+eb89aeb, which is why its mutant figure is that of R07. DRC ran on 59 of
+the 294 windows that the command samples, with 0 judged markers.

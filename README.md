@@ -11,7 +11,7 @@ port controller under their own credits. An AXI4-Lite slave on clk_cfg
 built with `LANES = 4` on ASAP7 with a seven-metal stack (no M8 or M9), with
 twenty FakeRAM macros.
 
-![Routed layout (run R07), written by flow/abstract.tcl](doc/images/routed.png)
+![Routed layout (run R09), written by flow/abstract.tcl](doc/images/routed.png)
 
 The specification is doc/interface.rst (ports, registers, conflicts) and
 doc/plan.rst (pipeline, clocking, floorplan, grid, budgets). The review
@@ -20,54 +20,63 @@ doc/model.rst, and runs/runs.rst records the runs.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 7784b98, and
-the figures below come from run R07, built with the flow of commit 8d21657
-(`make gds handoff THREADS=8`, then `signoff run --record`). The whole
-sign-off run in both modes at SS, TT and FF gives SIGNOFF FAIL on one
-check: hold at FF misses by 0.78 ps on three endpoints. Every other check
-of the command passes, and so does every own check except the clock slew
-check, which finds one macro clock pin at 72.8 ps at TT. Both misses stand
-in signoff/pending.
+The whole sign-off run R09 gives **SIGNOFF PASS** in both modes at SS, TT
+and FF, and every own check passes. The RTL is frozen at commit 7784b98.
+R08 was `make signoff THREADS=8` on a clean clone of commit 5affbcd; it ran
+end to end in 125 minutes and failed on one pin 1 ps over the slew limit.
+R09 reran the ECO stage and everything after it on R08's database with the
+slew margin of commit fc56826 (`make gds handoff` and
+`make signoff-run SIGNOFF_FLAGS=--record`, eight threads). The figures
+below come from R09. R10, a clean `make signoff` of commit de261cf with
+`--release`, is the confirming run.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 544 Gb/s | 544 Gb/s | sign-off bench, R07 |
-| Bench, coverage, mutants | every run; 90% lines and branches | 13 of 13 runs; 99.4% lines, 98.1% branches; mutants 93.3% (2 survivors) | sign-off, R07 |
-| Latency, pins to class buffer | at most 9 cycles | 8 edges for all 1,600 sectors | check-latency, 8d21657 |
-| Control outputs after reset | never unknown | 14 bits known for 797 cycles | check-xprop (Icarus), 8d21657 |
-| Setup at SS, both modes | at least 0 | +60.6 ps (func) | sign-off, R07 |
-| Hold at SS and FF, both modes | at least 0 | +17.3 ps at SS, **-0.78 ps at FF** (3 endpoints) | sign-off, R07 |
-| Port registers to clock mean | within 47 ps | 29.8 ps at SS | sign-off, R07 |
-| Register clock pin slew at TT | at most 60 ps | 20.1 ps | sign-off, R07 |
-| Slew at every clock tree pin at TT | at most 60 ps (own bar) | **72.8 ps** at one macro clock pin | check-clocks, R07 |
-| clk_cfg to clk_core mean insertion at SS | within 30 ps | +2.3 ps | check-clocks, R07 |
-| Outline | 1.5:1 at 52% | core 135.54 x 203.31 um, 52.19% at floorplan, 55.66% final | R07 |
-| Vt mix | SLVT at most 25% | 0% | check-vt, R07 |
-| Strap share | M7 at most 20%, M6 at most 10% | 14.17% and 9.33% of tracks | check-straps, R07 |
-| Static IR drop | 3% per rail | 2.10% VDD, 2.57% VSS (estimate, FakeRAM power) | sign-off, R07 |
-| Routing and DRC | no violation | 0 router violations, 0 judged DRC markers | sign-off, R07 |
-| No shape above M7 | none | 39 layers, none above M7 | check-gds, R07 |
-| Scan | 16 chains flush | 16 chains of 442 to 443 flops flush | check-scan on the final netlist, R07 |
+| Throughput | at least 544 Gb/s | 544 Gb/s | sign-off bench, R09 |
+| Bench, coverage, mutants | every run; 90% lines and branches | 13 of 13 items; 99.4% lines, 98.1% branches; mutants 96.7% (1 survivor) | sign-off, R09 |
+| Latency, pins to class buffer | at most 9 cycles | 8 edges for all 1,600 sectors | check-latency, R09 |
+| Control outputs after reset | never unknown | 14 bits known for 797 cycles | check-xprop (Icarus), R09 |
+| Setup at SS, both modes | at least 0 | +76.5 ps (func) | sign-off, R09 |
+| Hold at SS and FF, both modes | at least 0 | +10.4 ps at SS, +2.8 ps at FF | sign-off, R09 |
+| Port registers to clock mean | within 47 ps | 34.3 ps at SS | sign-off, R09 |
+| Register clock pin slew at TT | at most 60 ps | 25.6 ps | sign-off, R09 |
+| Slew at every clock tree pin at TT | at most 60 ps (own bar) | 59.4 ps | check-clocks, R09 |
+| clk_cfg to clk_core mean insertion at SS | within 30 ps | -16.3 ps | check-clocks, R09 |
+| Outline | 1.5:1 at 52% | core 135.54 x 203.31 um, 52.19% at floorplan, 55.92% final | R09 |
+| Vt mix | SLVT at most 25% | 0.00% (2 of 41,168 cells) | check-vt, R09 |
+| Strap share | M7 at most 20%, M6 at most 10% | 14.17% and 9.33% of tracks | check-straps, R09 |
+| Static IR drop | 3% per rail | 2.10% VDD, 1.42% VSS (estimate, FakeRAM power) | sign-off, R09 |
+| Power at TT, workload | none | 132.7 mW, of which 108.3 mW in macros (estimate) | sign-off, R09 |
+| Routing and DRC | no violation | 0 router violations, 0 judged DRC markers | sign-off, R09 |
+| No shape above M7 | none | 40 layers, none above M7 | check-gds, R09 |
+| Scan | 16 chains flush | 16 chains of 442 to 443 flops flush | check-scan on the final netlist, R09 |
+
+The worst paths of R09 are listed below.
+
+| Check | Slack | Path |
+|---|---|---|
+| Setup, func, SS | +76.5 ps | u_slot_xbar.buffer_class to the enable of u_class_buffer.g_entry[7].u_gate |
+| Hold, both modes, FF | +2.8 ps | u_slot_xbar.buffer_data[475] to wdata_in[27] of class-buffer bank 7 |
+| Hold, both modes, SS | +10.4 ps | scan_in[10] to SI of u_slot_xbar.data_read[390] |
+| Setup, shift, SS | +2,349 ps | rst_core_n to u_egress.sector_side[8] |
 
 Cell counts at synthesis: 32,951 instances, 7,084 flops, 95 clock gates
-and 20 macros (R04 and R07). `LANES` is 4, the largest value allowed,
+and 20 macros (R04 and R08). `LANES` is 4, the largest value allowed,
 because it gives the count nearest the planned 50,000 instances. Macro
 power and every path through a macro rest on the FakeRAM views, which
 have a typical corner only, so those figures are estimates.
 
-## Open items
+## Open items and weaknesses
 
-- Hold at FF: -0.78 ps on three register-to-SRAM write data paths in lane
-  3 (TNS -1.1 ps), in both modes. The ECO stage repairs hold to a 5 ps
-  margin with its own extraction, but after it routes every signal net
-  again the margin is gone. The next step is a second ECO round on the
-  routed database with sign-off's parasitics (`ECO_SPEF`).
-- Clock slew at lane 0's routing-table SRAM clock pin: 72.8 ps at TT
-  against the 60 ps that the own check applies to every tree pin (the
-  sign-off bar on register clock pins is met at 20.1 ps). Its buffer has
-  no legal site beside the pin near the north edge.
+signoff/pending is empty. What stays open or thin:
+
+- Hold at FF passes by 2.8 ps, and the own clock slew check by 0.6 ps, at
+  the input of the macro feed buffer beside register leaf 142. That pin
+  sits on a level-4 tree net that carries seven macro feeds.
 - The ECO stage routes every signal net again (24 minutes), because the
-  incremental route stopped on DRT-1231 and then left 479 violations.
+  incremental route stopped on DRT-1231 and then left 479 violations. Its
+  12 ps hold margin changed 1,059 cells in R09, and the reroute took about
+  10 ps of it back.
 - One mutant of the sign-off draw survives: clk_core inverted at the clock
   gate of class-buffer entry 20, which loads that entry's flags half a
   cycle early. They are never read in a cycle in which they load, so no
@@ -79,9 +88,13 @@ have a typical corner only, so those figures are estimates.
   extra ingress credit after a corrupted index (DR-17).
 - With fewer than four lanes the access gap of DR-18 would apply; the
   design is built with four.
-- DRC runs on the sign-off command's sampled windows (59 of 294 in R07),
+- DRC runs on the sign-off command's sampled windows (59 of 294 in R09),
   and LVS on ASAP7 traces metal to the cells' pins only, as the command
   states. Macro timing and power rest on typical-only FakeRAM views.
+- A run from a clone outside the project's workspace finds no locked
+  limits to compare and reports the lock check as not applicable (R08,
+  R09). `signoff run --only lock` from the project's root passes on
+  de261cf.
 
 ## Building and testing
 
@@ -95,7 +108,7 @@ failing cases.
 command in both modes at every corner, then the project's own checks and
 their failing cases: scan flush on the final netlist, Vt mix, strap track
 share, GDS layer scan, clock slew at every tree pin and clock balance. It
-took about two hours at eight threads in R07. `make handoff` writes
+took 125 minutes at eight threads from a clean clone in R08. `make handoff` writes
 build/handoff/: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF,
 both SDC modes and the seven-metal set-up script. `make model` runs the
 Murphi models (outside CI).
