@@ -438,7 +438,7 @@ root. Every own check passed as well.
      - +8.85 / +2.33 ps
      - +10.37 / +2.80 ps
    * - Worst slew against the Liberty limit at SS
-     - 298 ps
+     - 273 ps
      - 321 ps (limit 320)
      - 262 ps
    * - Register clock pin slew at TT, sign-off
