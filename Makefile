@@ -4,7 +4,8 @@
 SHELL   := /bin/bash
 THREADS ?= 8
 SIGNOFF ?= signoff
-# for example SIGNOFF_FLAGS=--record, to write the run's figures to runs/
+# --record writes the run's figures to runs/, and --release compares them;
+# the command takes only one of the two in a run
 SIGNOFF_FLAGS ?=
 CONFIG  := signoff/lumajang_hte.toml
 

@@ -116,6 +116,16 @@ scripts and not the frozen design.
      - 0
      - 0
      - 41,168 cells, 55.92% (sign-off placement)
+   * - R10
+     - 7784b98 (flow de261cf)
+     - clean make signoff, release run
+     - +76.5 (sign-off +76.49)
+     - included
+     - 0
+     - +10.4 / +2.8 (sign-off)
+     - 0
+     - 0
+     - 41,168 cells, 55.92% (sign-off placement)
 
 R05 ran the clock-tree and routing scripts as they stood shortly before
 commit d258eea, which changed flow/cts.tcl again, so its figures are not
@@ -469,3 +479,21 @@ root. Every own check passed as well.
 R08 ran the bench of 5affbcd, before the register-file model check of
 eb89aeb, which is why its mutant figure is that of R07. DRC ran on 59 of
 the 294 windows that the command samples, with 0 judged markers.
+
+2.11 R10, release run from a clean checkout
+-------------------------------------------
+
+R10 is ``make signoff THREADS=8`` on a fresh clone of commit de261cf, which
+holds R09's record in runs/signoff.csv. It built every stage from the
+technology file to the hand-off views in 84 minutes, with the same ECO
+summary as R09 and a routed picture identical to R09's, byte for byte.
+It was started with ``SIGNOFF_FLAGS="--record --release"``, which the
+command refuses::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so that make ended with the sign-off step failed, while every own check
+and failing case after it passed (worst tree pin 59.4 ps at TT, clock
+balance gap -16.3 ps). ``signoff run --release`` on the same build then
+gave SIGNOFF PASS with 28 checks passed, its record check finding all 16
+figures equal to R09's. Lock, frozen, antenna, rebuilt, levels and faults had nothing to judge.

@@ -20,36 +20,40 @@ doc/model.rst, and runs/runs.rst records the runs.
 
 ## Status
 
-The whole sign-off run R09 gives **SIGNOFF PASS** in both modes at SS, TT
-and FF, and every own check passes. The RTL is frozen at commit 7784b98.
-R08 was `make signoff THREADS=8` on a clean clone of commit 5affbcd; it ran
-end to end in 125 minutes and failed on one pin 1 ps over the slew limit.
-R09 reran the ECO stage and everything after it on R08's database with the
-slew margin of commit fc56826 (`make gds handoff` and
-`make signoff-run SIGNOFF_FLAGS=--record`, eight threads). The figures
-below come from R09. R10, a clean `make signoff` of commit de261cf with
-`--release`, is the confirming run.
+The design is signed off at its targets. The whole sign-off run R09 gives
+**SIGNOFF PASS** in both modes at SS, TT and FF, every own check passes,
+and signoff/pending is empty. The RTL is frozen at commit 7784b98.
+
+R08 was `make signoff THREADS=8` on a clean clone of commit 5affbcd; it
+ran end to end in 125 minutes and failed on one pin 1 ps over the slew
+limit. R09 reran the ECO stage and everything after it on R08's database
+with the slew margin of commit fc56826, then ran the whole command with
+`--record` and the own checks. R10 rebuilt everything from a clean clone
+of commit de261cf (`make signoff THREADS=8`, 84 minutes to the hand-off
+views) and ran the command with `--release`. It gave SIGNOFF PASS with
+its figures equal to R09's record, the same routed picture, and the same
+own check results. The figures below come from R09 and R10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 544 Gb/s | 544 Gb/s | sign-off bench, R09 |
-| Bench, coverage, mutants | every run; 90% lines and branches | 13 of 13 items; 99.4% lines, 98.1% branches; mutants 96.7% (1 survivor) | sign-off, R09 |
-| Latency, pins to class buffer | at most 9 cycles | 8 edges for all 1,600 sectors | check-latency, R09 |
-| Control outputs after reset | never unknown | 14 bits known for 797 cycles | check-xprop (Icarus), R09 |
-| Setup at SS, both modes | at least 0 | +76.5 ps (func) | sign-off, R09 |
-| Hold at SS and FF, both modes | at least 0 | +10.4 ps at SS, +2.8 ps at FF | sign-off, R09 |
-| Port registers to clock mean | within 47 ps | 34.3 ps at SS | sign-off, R09 |
-| Register clock pin slew at TT | at most 60 ps | 25.6 ps | sign-off, R09 |
-| Slew at every clock tree pin at TT | at most 60 ps (own bar) | 59.4 ps | check-clocks, R09 |
-| clk_cfg to clk_core mean insertion at SS | within 30 ps | -16.3 ps | check-clocks, R09 |
-| Outline | 1.5:1 at 52% | core 135.54 x 203.31 um, 52.19% at floorplan, 55.92% final | R09 |
-| Vt mix | SLVT at most 25% | 0.00% (2 of 41,168 cells) | check-vt, R09 |
-| Strap share | M7 at most 20%, M6 at most 10% | 14.17% and 9.33% of tracks | check-straps, R09 |
-| Static IR drop | 3% per rail | 2.10% VDD, 1.42% VSS (estimate, FakeRAM power) | sign-off, R09 |
-| Power at TT, workload | none | 132.7 mW, of which 108.3 mW in macros (estimate) | sign-off, R09 |
-| Routing and DRC | no violation | 0 router violations, 0 judged DRC markers | sign-off, R09 |
-| No shape above M7 | none | 40 layers, none above M7 | check-gds, R09 |
-| Scan | 16 chains flush | 16 chains of 442 to 443 flops flush | check-scan on the final netlist, R09 |
+| Throughput | at least 544 Gb/s | 544 Gb/s | sign-off bench, R09 and R10 |
+| Bench, coverage, mutants | every run; 90% lines and branches | 13 of 13 items; 99.4% lines, 98.1% branches; mutants 96.7% (1 survivor) | sign-off, R09 and R10 |
+| Latency, pins to class buffer | at most 9 cycles | 8 edges for all 1,600 sectors | check-latency, R09 and R10 |
+| Control outputs after reset | never unknown | 14 bits known for 797 cycles | check-xprop (Icarus), R09 and R10 |
+| Setup at SS, both modes | at least 0 | +76.5 ps (func) | sign-off, R09 and R10 |
+| Hold at SS and FF, both modes | at least 0 | +10.4 ps at SS, +2.8 ps at FF | sign-off, R09 and R10 |
+| Port registers to clock mean | within 47 ps | 34.3 ps at SS | sign-off, R09 and R10 |
+| Register clock pin slew at TT | at most 60 ps | 25.6 ps | sign-off, R09 and R10 |
+| Slew at every clock tree pin at TT | at most 60 ps (own bar) | 59.4 ps | check-clocks, R09 and R10 |
+| clk_cfg to clk_core mean insertion at SS | within 30 ps | -16.3 ps | check-clocks, R09 and R10 |
+| Outline | 1.5:1 at 52% | core 135.54 x 203.31 um, 52.19% at floorplan, 55.92% final | R09 and R10 |
+| Vt mix | SLVT at most 25% | 0.00% (2 of 41,168 cells) | check-vt, R09 and R10 |
+| Strap share | M7 at most 20%, M6 at most 10% | 14.17% and 9.33% of tracks | check-straps, R09 and R10 |
+| Static IR drop | 3% per rail | 2.10% VDD, 1.42% VSS (estimate, FakeRAM power) | sign-off, R09 and R10 |
+| Power at TT, workload | none | 132.7 mW, of which 108.3 mW in macros (estimate) | sign-off, R09 and R10 |
+| Routing and DRC | no violation | 0 router violations, 0 judged DRC markers | sign-off, R09 and R10 |
+| No shape above M7 | none | 40 layers, none above M7 | check-gds, R09 and R10 |
+| Scan | 16 chains flush | 16 chains of 442 to 443 flops flush | check-scan on the final netlist, R09 and R10 |
 
 The worst paths of R09 are listed below.
 
@@ -108,7 +112,9 @@ failing cases.
 command in both modes at every corner, then the project's own checks and
 their failing cases: scan flush on the final netlist, Vt mix, strap track
 share, GDS layer scan, clock slew at every tree pin and clock balance. It
-took 125 minutes at eight threads from a clean clone in R08. `make handoff` writes
+took 125 minutes at eight threads from a clean clone in R08. A release
+run is `make signoff SIGNOFF_FLAGS=--release`, which compares the figures
+with runs/signoff.csv (written by a run with `--record`). `make handoff` writes
 build/handoff/: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF,
 both SDC modes and the seven-metal set-up script. `make model` runs the
 Murphi models (outside CI).
