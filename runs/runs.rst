@@ -496,4 +496,6 @@ so that make ended with the sign-off step failed, while every own check
 and failing case after it passed (worst tree pin 59.4 ps at TT, clock
 balance gap -16.3 ps). ``signoff run --release`` on the same build then
 gave SIGNOFF PASS with 28 checks passed, its record check finding all 16
-figures equal to R09's. Lock, frozen, antenna, rebuilt, levels and faults had nothing to judge.
+figures equal to R09's. ``make signoff SIGNOFF_FLAGS=--release`` in the
+same clone then rebuilt nothing, gave SIGNOFF PASS again, passed every own
+check and failing case, and exited with status 0 after 34 minutes. Lock, frozen, antenna, rebuilt, levels and faults had nothing to judge.

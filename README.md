@@ -30,9 +30,9 @@ limit. R09 reran the ECO stage and everything after it on R08's database
 with the slew margin of commit fc56826, then ran the whole command with
 `--record` and the own checks. R10 rebuilt everything from a clean clone
 of commit de261cf (`make signoff THREADS=8`, 84 minutes to the hand-off
-views) and ran the command with `--release`. It gave SIGNOFF PASS with
-its figures equal to R09's record, the same routed picture, and the same
-own check results. The figures below come from R09 and R10.
+views). `make signoff SIGNOFF_FLAGS=--release` on that build gave SIGNOFF
+PASS with its figures equal to R09's record, the same routed picture and
+the same own check results, and exited with status 0. The figures below come from R09 and R10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
