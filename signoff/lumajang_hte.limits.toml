@@ -71,3 +71,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 544
+
+# outline fixed at RTL freeze: die 139.86 x 209.79 um (1.5:1, 52% at floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 29341.3
