@@ -16,18 +16,31 @@ foreach lib [concat [string map [list _SS_ $corner_tag] $slow_libs] $macro_libs]
 }
 read_db [file join $out_dir 6_final.odb]
 
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+#----------------------------------------------------------
+# constraints without drivers
+#----------------------------------------------------------
+
+# The model is written from the hand-off SDC with its set_driving_cell
+# lines left out. write_timing_model keeps a driving cell, and the one on
+# a clock port would be counted into every arc, while the chip top
+# supplies its own drivers.
+set handoff_sdc [file join $::env(HANDOFF_DIR) ${design}_func.sdc]
+set channel [open $handoff_sdc r]
+set constraints [read $channel]
+close $channel
+regsub -all -line {^set_driving_cell .*\n} $constraints {} constraints
+
+set model_sdc [file join $::env(HANDOFF_DIR) timing_model_${corner}.sdc]
+set channel [open $model_sdc w]
+puts -nonewline $channel $constraints
+close $channel
+read_sdc $model_sdc
+file delete $model_sdc
 read_spef [file join $out_dir 6_final.spef]
 
-# The model is written without the port drivers and loads, which the chip
-# top supplies. A driving cell left on the clock port would be counted
-# into every arc.
-set_drive 0 [all_inputs]
-set_load 0 [all_outputs]
-set_clock_latency -source 0 [all_clocks]
+#----------------------------------------------------------
+# model
+#----------------------------------------------------------
 
-file mkdir $::env(HANDOFF_DIR)
 write_timing_model -library_name ${design}_${corner} \
     [file join $::env(HANDOFF_DIR) ${design}_${corner}.lib]
