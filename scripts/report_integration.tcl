@@ -8,10 +8,10 @@ source flow/settings.tcl
 set_thread_count $thread_count
 suppress_message STA 1212
 
-set final_db   [file join $out_dir 6_final.odb]
-set final_spef [file join $out_dir 6_final.spef]
-set synth_stat [file join $out_dir synth_stat.rpt]
-set corner     [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : ""}]
+set final_db    [file join $out_dir 6_final.odb]
+set final_spef  [file join $out_dir 6_final.spef]
+set synth_stat  [file join $out_dir synth_stat.rpt]
+set corner      [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : ""}]
 set report_file $::env(REPORT_FILE)
 
 proc give_up {reason} {
@@ -59,7 +59,6 @@ if {$corner ne ""} {
     # rising arrival, which takes out the 5% derate of the constraints.
     title "Clock insertion at [string toupper $corner], pin to clock pin (ps)"
     line "%-9s %-10s %6s %8s %8s %8s  %s" clock sinks pins mean min max "earliest / latest"
-    set means {}
     foreach clock {clk_core clk_cfg} {
         set sinks [dict create registers {} macros {}]
         foreach cell [all_registers -clock $clock -cells] {
@@ -94,13 +93,10 @@ if {$corner ne ""} {
             set total 0.0
             foreach entry $entries { set total [expr {$total + [lindex $entry 0]}] }
             set mean [expr {$total / [llength $entries]}]
-            if {$kind eq "registers"} { dict set means $clock $mean }
             line "%-9s %-10s %6d %8.1f %8.1f %8.1f  %s / %s" $clock $kind [llength $entries] $mean \
                 [lindex $sorted 0 0] [lindex $sorted end 0] [lindex $sorted 0 1] [lindex $sorted end 1]
         }
     }
-    line "clk_cfg register mean minus clk_core register mean: %+.1f ps" \
-        [expr {[dict get $means clk_cfg] - [dict get $means clk_core]}]
     close $report
     exit 0
 }
