@@ -233,10 +233,10 @@ Die         139.86 x 209.79          29,341
 
 The utilization at floorplan is 52.19%. After placement the block holds
 36,762 instances, 2,868 of them taps. ``LANES`` is set to 4, the largest
-value allowed, because four lanes give the count nearest the planned 50,000
-instances; fewer lanes only remove cells. From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test, and the run
-record names it. The die adds a margin of 1.08 um (four rows of 0.27 um) around the
+value allowed, because only four lanes take every sector in one cycle
+(section 1). The measured size is compared with the estimate in section
+12.3. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and the run record names it. The die adds a margin of 1.08 um (four rows of 0.27 um) around the
 core for pin access.
 
 6.2 Macro placement
@@ -432,6 +432,49 @@ The SRAM inputs need about 55 ps of hold with the derate at every corner
 tied high and need none. About one delay cell on each switching input is
 expected.
 
-The cell estimate is 10,900 flops and 22,700 logic cells at synthesis,
+The cell estimate was 10,900 flops and 22,700 logic cells at synthesis,
 about 42,000 after repair, clock tree and hold buffers, plus about 5,000
-tap cells, so near 50,000 instances.
+tap cells, so near 50,000 instances. The counts of run R10 (commit de261cf,
+``LANES = 4``) are compared with it in the table below, at synthesis and in
+the final layout. The buffers, tie cells, clock gates and macros of
+synthesis are counted apart, because the estimate does not name them.
+
+======================================  ============  ===========  ============
+Class                                   Estimate      Synthesis    Final layout
+======================================  ============  ===========  ============
+Flops                                   10,900        7,084        7,084
+Logic cells                             22,700        22,931       22,931
+Buffers                                               2,282        591
+Tie cells                                             539          523
+Clock gates                                           95           95
+Macros                                                20           20
+Clock tree buffers                                                 1,159
+Hold buffers                                                       6,078
+Port buffers                                                       1,215
+Repair buffers                                                     1,475
+Scan lockup latch and scan-out drivers                             17
+Without taps                            about 42,000  32,951       41,188
+Taps                                    about 5,000                2,868
+Total                                   near 50,000   32,951       44,056
+Decaps and fillers                      not counted                65,923
+======================================  ============  ===========  ============
+
+Cells are classed first by master type (macros, taps, decaps and fillers),
+then by the instance names that later steps give the cells they add, and
+the rest, which keep their synthesis names, by master as at synthesis. The
+clock tree cells are ``clkbuf_*`` and ``delaybuf_*`` of the tree builder
+and the port, delay and macro clock buffers added after it. Hold buffers
+are ``hold*``, port buffers ``input*`` and ``output*``, and repair buffers
+``place*``, ``load_slew*`` and ``wire*``. ``make integration-report``
+writes the same table.
+
+The layout holds 44,056 instances without decaps and fillers, which is
+2,944 fewer than the parts of the estimate (42,000 and 5,000) and 5,944
+fewer than its round figure. Synthesis gives 3,816 flops fewer than the
+10,900 assumed and 3,167 other cells more, mostly buffers and tie cells, so
+it ends 649 cells below the 33,600 estimated. The later steps add a net
+8,237 cells against about 8,400 estimated. Most of them are the 6,078 hold
+buffers, while repair removes 1,691 of the synthesis buffers. The 2,868
+taps follow from the 25 um tap distance on the 753 rows of the frozen core,
+against about 5,000 estimated. The estimate is not a target, so the design
+is neither padded nor cut to meet it.
