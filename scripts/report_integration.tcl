@@ -229,7 +229,15 @@ title "Pins by edge and layer"
 dict for {edge layers} $edge_layers {
     set counts {}
     foreach layer $layers { dict incr counts $layer }
-    line "%-6s %5d pins  %s" $edge [llength $layers] $counts
+    set positions {}
+    dict for {key pins} $groups {
+        if {[lindex $key 0] ne $edge} continue
+        foreach pin $pins { lappend positions [lindex $pin 0] }
+    }
+    set low  [tcl::mathfunc::min {*}$positions]
+    set high [tcl::mathfunc::max {*}$positions]
+    set step [expr {[llength $positions] > 1 ? ($high - $low) / ([llength $positions] - 1) : 0}]
+    line "%-6s %5d pins  %-14s from %8.3f to %8.3f um, mean step %.3f um" $edge [llength $layers] $counts $low $high $step
 }
 
 # West and east groups run north to south, north and south groups west to
@@ -287,11 +295,13 @@ foreach name {VDD VSS} {
     if {![llength $straps]} { give_up "$name has no M7 strap" }
     set straps [lsort -real -index 0 $straps]
     set centres {}
+    set reach {south 0 north 0}
     foreach strap $straps {
         lassign $strap centre width bottom top
         set edges {}
         if {$bottom == [microns [$die yMin]]} { lappend edges south }
         if {$top == [microns [$die yMax]]} { lappend edges north }
+        foreach edge $edges { dict incr reach $edge }
         line "%-4s %9.3f %7.3f %9.3f %9.3f  %s" $name $centre $width $bottom $top [join $edges " "]
         lappend centres $centre
     }
@@ -299,7 +309,8 @@ foreach name {VDD VSS} {
     for {set index 1} {$index < [llength $centres]} {incr index} {
         lappend steps [format %.3f [expr {[lindex $centres $index] - [lindex $centres [expr {$index - 1}]]}]]
     }
-    line "%-4s %d straps, pitch %s um" $name [llength $centres] [lsort -unique $steps]
+    line "%-4s %d straps, pitch %s um, %d reach the south edge, %d the north edge" $name [llength $centres] \
+        [lsort -unique $steps] [dict get $reach south] [dict get $reach north]
 }
 
 #----------------------------------------------------------
