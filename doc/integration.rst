@@ -1,0 +1,524 @@
+================================
+Lumajang-HTE integration notes
+================================
+
+1 Block
+=======
+
+Lumajang-HTE (top module ``lumajang_hte``) is the header translation engine
+of one GPU-facing switch port. The chip holds one block per port, each
+beside its port controller. The block is a flat hard macro on ASAP7 with
+the chip's seven-metal stack (M1 to M7), holds twenty FakeRAM macros, and
+runs on clk_core (941 ps) and clk_cfg (1,882 ps) from one source. What is
+seen at its ports is specified in the Lumajang-HTE port interface, and how
+it is built in the Lumajang-HTE design plan.
+
+Every measured figure in these notes comes from run R10, a clean build of
+commit de261cf that gives SIGNOFF PASS. The outline, pins, straps, scan
+chains, instance counts and clock insertion delays are written by ``make
+integration-report`` to build/handoff/integration.rpt, so they can be read
+again on any later build. The other figures come from the sign-off command
+or from the project's own checks, which are named where the figures
+appear.
+
+2 Placement
+===========
+
+2.1 Outline
+-----------
+
+The block is a rectangle of 1.5:1 with its long sides running north to
+south. Its outline in run R10 is given below, with the origin at the lower
+left corner of the die.
+
+=======  ===================  ================  ==========
+Item     Size (um)            Lower left (um)   Area (um2)
+=======  ===================  ================  ==========
+Die      139.860 x 209.790    0, 0              29,341.23
+Core     135.540 x 203.310    2.160, 3.240      27,556.64
+=======  ===================  ================  ==========
+
+The rows end 2.160 um inside the east and west die edges and 3.240 um
+inside the north and south edges, and no cell lies between the rows and the
+die edge.
+
+2.2 Orientation
+---------------
+
+The views describe the block in R0, with its port controller to the west.
+The west pins follow the port controller's order from north to south, so
+the block may also be placed in MY with the port controller to the east,
+which keeps that order. MX and R180 reverse the order and must not be used.
+The strap positions of section 4.1 are given for R0 and mirror with the
+block.
+
+2.3 Keep-outs
+-------------
+
+The LEF abstract covers the block with obstructions on M1 to M7 and on the
+threshold voltage implant layers, so chip wires cannot cross it and reach
+it only at its pins. The technology has no layer above M7, and none of the
+40 layers in the GDS of run R10 lies above M7 (check-gds). The database
+holds no placement blockage and no instance halo.
+
+Inside the block every macro keeps a pin channel on its west side and a
+halo above and below, free of rows and cells. These keep-outs are part of
+the GDS and need nothing from the chip. The clearances measured in run R10
+are given below.
+
+=====================  ==========  ===============
+Side of a macro        Planned     Nearest row
+=====================  ==========  ===============
+West (pin channel)     5 um        5.008 um
+East                   5 um        5.030 um
+North                  1 um        1.004 um
+South                  1 um        1.164 um
+=====================  ==========  ===============
+
+3 Pins
+======
+
+The block has 1,254 signal pins, 1,096 on the west edge and 158 on the
+north edge, and none on the east or south edge. Each pin is a rectangle
+reaching 0.2 um in from the die edge, 0.024 um wide on M4 and M5 and
+0.032 um wide on M6 and M7, centred on a routing track of its layer. The
+pins of run R10 are counted by edge and layer below.
+
+=======  ==============  ==============  ==========================
+Edge     First layer     Second layer    Span along the edge (um)
+=======  ==============  ==============  ==========================
+West     548 on M4       548 on M6       y = 207.804 to 2.000
+North    79 on M5        79 on M7        x = 6.972 to 83.920
+=======  ==============  ==============  ==========================
+
+3.1 West edge
+-------------
+
+The west pins carry the port controller interface in its order, from north
+to south, with every bus in ascending bit order. Their layer alternates
+between M4 and M6, starting with M4 at position 1, and the mean step is
+0.188 um. The groups are listed below with the centre of their first and
+last pin in run R10.
+
+==========  ==============  ======  ==========  ==========
+Position    Port            Layer   First y     Last y
+==========  ==============  ======  ==========  ==========
+1-512       in_data         M4, M6  207.804     111.760
+513-544     in_side         M4, M6  111.564     105.744
+545         in_valid        M4      105.564
+546         in_ready        M6      105.360
+547         in_credit_req   M4      105.180
+548         in_credit_rsp   M6      104.976
+549         crd_return_req  M4      104.796
+550         crd_return_rsp  M6      104.592
+551         crd_ready       M4      104.412
+552-1063    out_data        M4, M6  104.208     8.220
+1064-1095   out_side        M4, M6  8.016       2.172
+1096        out_valid       M6      2.000
+==========  ==============  ======  ==========  ==========
+
+3.2 North edge
+--------------
+
+The north pins run from west to east in the order below, alternating
+between M5 and M7 from M5 at scan_in[0]. Their order is set by the
+floorplan and is not part of the port interface. The centre of the first
+and last pin of each group in run R10 is given.
+
+==============  ======  ==========  ==========
+Port            Layer   First x     Last x
+==============  ======  ==========  ==========
+scan_in         M5, M7  6.972       14.352
+scan_en         M5      14.844
+test_mode       M7      15.312
+rst_core_n      M5      15.804
+clk_core        M7      16.272
+clk_cfg         M5      16.812
+rst_cfg_n       M7      17.296
+cfg_awvalid     M5      17.772
+cfg_awready     M7      18.256
+cfg_awaddr      M5, M7  18.732      26.128
+cfg_awprot      M5, M7  26.604      27.564
+cfg_wvalid      M7      28.048
+cfg_wready      M5      28.572
+cfg_wdata       M5, M7  29.072      44.220
+cfg_wstrb       M5, M7  44.688      46.188
+cfg_bvalid      M7      46.672
+cfg_bready      M5      47.148
+cfg_bresp       M5, M7  47.632      48.156
+cfg_arvalid     M7      48.656
+cfg_arready     M5      49.116
+cfg_araddr      M5, M7  49.616      56.988
+cfg_arprot      M5, M7  57.488      58.448
+cfg_rvalid      M5      58.908
+cfg_rready      M7      59.408
+cfg_rdata       M5, M7  59.916      75.088
+cfg_rresp       M5, M7  75.564      76.048
+scan_out        M5, M7  76.572      83.920
+==============  ======  ==========  ==========
+
+4 Power
+=======
+
+4.1 Supply pins and straps
+--------------------------
+
+The block has one VDD and one VSS pin, both on M7. Their shapes are the
+block's M7 straps, which run north to south over the height of the die,
+together with a stub 32 nm deep at each die edge that a strap reaches (29 shapes
+on VDD and 36 on VSS in run R10). The chip grid has no layer above M7, so
+it joins the straps end on at the north and south die edges, continuing
+each strap at the same x position and at least the same width. The straps
+of run R10 are given below, with x counted from the west die edge in R0.
+
+=====  ======  ==========  ==================  ==========  ==========  ==========
+Net    Straps  Width (um)  First centre (um)   Pitch (um)  Reach S     Reach N
+=====  ======  ==========  ==================  ==========  ==========  ==========
+VDD    12      0.544       10.260              10.800      12          5
+VSS    13      0.544       4.860               10.800      13          10
+=====  ======  ==========  ==================  ==========  ==========  ==========
+
+VDD and VSS straps alternate every 5.4 um, so the VDD centres lie at
+10.260 + 10.8k um (k = 0 to 11) and the VSS centres at 4.860 + 10.8k um
+(k = 0 to 12). Every strap reaches the south edge. Seven VDD straps
+(x = 10.260 to 75.060 um) and three VSS straps (x = 15.660 to 37.260 um)
+lie within the span of the north pins and end 0.272 um short of the north
+edge, so the chip can join them at the south edge only.
+
+Inside the block the grid runs from M1 and M2 followpins through M5 and M6
+straps to the M7 straps, as the Lumajang-HTE design plan, section 8,
+describes. The straps take 14.17% of the M7 tracks and 9.33% of the M6
+tracks against the specification's 20% and 10% (check-straps, R10).
+
+4.2 IR drop
+-----------
+
+The block was signed off with a static IR drop within 3% of the supply on
+each rail, which is the block's share of the chip's budget. Drops of the
+two levels add, so the chip must hold the drop of its own grid within the
+rest of its budget. The sign-off results of run R10 are given below.
+
+=====  =======  ================  =======================================
+Rail   Limit    Drop              Worst point
+=====  =======  ================  =======================================
+VDD    3%       2.10% (14.7 mV)   register file of class-buffer bank 5
+VSS    3%       1.42% (9.91 mV)   repair buffer place2260 at (39.8, 65.3)
+=====  =======  ================  =======================================
+
+The analysis is static, at 0.7 V, with the power of the sustained workload
+at TT (132.7 mW, of which 108.3 mW in the macros). Macro power comes from
+the FakeRAM views and from the specification's estimates (0.9 mW per
+256x32, 1.5 mW per 256x64 and 1.2 mW per register file), so both drops are
+estimates. The analysis holds every M7 pin shape at the ideal supply.
+Because the pin shapes cover each strap over its length, the drop along the
+block's M7 straps, from the die edge where the chip joins them, is not in
+the block's figure, and the chip's analysis must include it.
+
+5 Clocks
+========
+
+5.1 Clock relation
+------------------
+
+clk_core (941 ps) and clk_cfg (1,882 ps) come from one source in the chip.
+The chip divides the clk_core source by two to make clk_cfg and brings each
+clock to its own pin, with every rising edge of clk_cfg aligned with a
+rising edge of clk_core at the pins. Paths between the two domains are
+timed as synchronous single-cycle paths, and no synchronizer lies between
+them. The sign-off configuration names the two as related clocks, and the
+block's constraints create each clock on its own pin with rising edges at
+time 0, which gives the same relation at the pins. The AXI4-Lite master on
+the chip side must run on clk_cfg, since every cfg_* port is timed against
+clk_cfg at the boundary.
+
+The skew between the clk_core and clk_cfg pins must stay within 20 ps at
+every corner. This is a requirement on the chip's clock tree. The block's
+constraints carry it as extra uncertainty on every path between the two
+clocks, in both directions and both modes, with 50 ps for setup and 28 ps
+for hold against 30 ps and 8 ps within one clock. In scan shift both clocks
+run at 10 ns in phase. Both clocks must run whenever either reset is
+asserted.
+
+5.2 Insertion delay
+-------------------
+
+The insertion delay from each clock pin to the clock pins of the block's
+registers and macros in run R10 is given below. It is read on the final
+layout with its extracted parasitics, one corner per session, and each
+pin's arrival is the midpoint of its early and late arrival under the 5%
+derate of the constraints. The registers are every flop and the scan
+lockup latch, and the macro pins are the 28 clock pins of the twenty
+macros.
+
+======  ========  =========  =====  =========  ========  ========
+Corner  Clock     Sinks      Pins   Mean (ps)  Min (ps)  Max (ps)
+======  ========  =========  =====  =========  ========  ========
+SS      clk_core  registers  6,847  360.8      338.7     403.8
+SS      clk_core  macros     28     427.7      405.6     449.4
+SS      clk_cfg   registers  238    344.3      312.0     347.4
+TT      clk_core  registers  6,847  271.0      254.4     302.1
+TT      clk_core  macros     28     321.1      303.0     339.0
+TT      clk_cfg   registers  238    256.2      231.9     259.2
+FF      clk_core  registers  6,847  219.5      205.9     244.1
+FF      clk_core  macros     28     260.0      244.2     276.1
+FF      clk_cfg   registers  238    203.9      184.2     206.8
+======  ========  =========  =====  =========  ========  ========
+
+For balancing, the chip should take the register mean of each clock at
+each corner as the block's insertion delay, because every port budget
+counts from the register nearest that mean (section 7). The clk_cfg tree is
+delayed at its root so that its register mean stays within 30 ps of that of
+clk_core at SS (-16.3 ps in run R10, check-clocks).
+
+6 Resets
+========
+
+6.1 Assertion
+-------------
+
+rst_core_n resets the clk_core domain and rst_cfg_n the clk_cfg domain.
+Both are active low and may be asserted and released at any time, without
+regard to the clocks. Each reaches only the first flop of a two-flop
+synchronizer on its own clock, so the logic behind it enters and leaves
+reset two to three edges after the pin changes. rst_core_n is shared with
+the port controller, so the chip must drive the block's rst_core_n and that
+of its port controller from one reset. The minimum assertion lengths are
+the following.
+
+==========  ========  ==================  ==========
+Reset       Clock     Minimum assertion   Time
+==========  ========  ==================  ==========
+rst_core_n  clk_core  16 cycles           15.06 ns
+rst_cfg_n   clk_cfg   8 cycles            15.06 ns
+==========  ========  ==================  ==========
+
+In the functional constraints each reset pin is bounded by 941 ps from the
+pin to its synchronizer, with no hold check. While test_mode is 1 each
+synchronized reset follows its pin directly, so the tester controls the
+resets, and the shift constraints bound them by 3,000 ps.
+
+6.2 Reset of one domain
+-----------------------
+
+A reset of one domain alone has the effects below at the ports. The outputs
+named are low from the fourth rising edge of their clock after the pin
+falls and stay low while the synchronized reset is asserted. out_data,
+out_side and cfg_rdata are not reset and hold their last value while their
+valid is low.
+
+==================  =========================================================
+Reset               Effect at the ports
+==================  =========================================================
+rst_core_n alone    in_ready, in_credit_req, in_credit_rsp, out_valid,
+                    crd_ready, cfg_awready, cfg_wready and cfg_arready are
+                    held low. Every stored and passing flit is discarded,
+                    and the credits, the enable bit, the status counters
+                    and the remap staging are cleared. The tables keep
+                    their contents. An AXI4-Lite access cut by the reset is
+                    answered with SLVERR, and traffic waits until software
+                    sets the enable bit again.
+rst_cfg_n alone     cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and
+                    cfg_rvalid are held low. A transaction in progress gets
+                    no response, and the remap staging is cleared. A table
+                    access that had not reached the lanes is cancelled, and
+                    one that had is written in every lane. Traffic, credits,
+                    the enable bit, the counters and the tables are not
+                    affected.
+==================  =========================================================
+
+in_ready rises within four clk_core cycles after rst_core_n rises, and no
+ingress credit is granted until the enable bit is set. An AXI4-Lite master
+may start a transaction in the first cycle after rst_cfg_n rises, and the
+block accepts it once both domains are out of reset.
+
+7 Port timing
+=============
+
+A port budget is the external delay at the pin, counted from the clock edge
+at the mean clock arrival of the block's registers, with a minimum delay of
+0 ps. The constraints take the register nearest that mean as the reference
+of every port delay. The block was timed with every input driven by a
+``BUFx2_ASAP7_75t_L`` and every output loading 4 fF. The Liberty views
+leave drivers and loads out, so the chip's own drivers and loads apply.
+
+The budgets of the functional mode are the following.
+
+=======================================  ========  ======  ===============
+Ports                                    Clock     Dir     Max delay (ps)
+=======================================  ========  ======  ===============
+in_data, in_side, in_valid               clk_core  in      376
+in_ready, in_credit_req, in_credit_rsp   clk_core  out     376
+out_data, out_side, out_valid            clk_core  out     376
+crd_ready                                clk_core  out     376
+crd_return_req, crd_return_rsp           clk_core  in      423
+cfg_* inputs                             clk_cfg   in      1,035
+cfg_* outputs                            clk_cfg   out     1,035
+scan_in                                  clk_core  in      283
+scan_out                                 clk_core  out     283
+scan_en, test_mode                       none      in      held at 0
+rst_core_n, rst_cfg_n                    none      in      941 to the
+                                                           synchronizer
+=======================================  ========  ======  ===============
+
+In scan shift every port is budgeted at 30% of the 10 ns period, as listed
+below for the constraints of release 1.0 (section 8.2).
+
+=======================================  ========  ======  ===============
+Ports                                    Clock     Dir     Max delay (ps)
+=======================================  ========  ======  ===============
+in_*, out_*, crd_*, scan_in, scan_out    clk_core  both    3,000
+cfg_* ports                              clk_cfg   both    3,000
+scan_en                                  clk_core  in      3,000
+test_mode                                none      in      held at 1
+rst_core_n, rst_cfg_n                    none      in      3,000 from the
+                                                           pin
+=======================================  ========  ======  ===============
+
+Every port is registered at the pins (Lumajang-HTE design plan, section
+12.2). The sign-off command gives a worst setup slack of +76.5 ps in run
+R10 (functional mode, SS) and a worst hold slack of +2.8 ps (FF, both
+modes).
+
+8 Scan
+======
+
+8.1 Chains
+----------
+
+The block holds 16 scan chains, chain k running from scan_in[k] to
+scan_out[k]. The chains of run R10 are given below.
+
+========  ======  ==================================================
+Chains    Flops   Content in shift order
+========  ======  ==================================================
+0         443     235 clk_cfg flops, the lockup latch, 208 clk_core
+                  flops
+1 to 7    443     clk_core flops
+8 to 15   442     clk_core flops
+========  ======  ==================================================
+
+All 7,080 scan flops lie in a chain, and the four reset synchronizer flops
+lie outside the chains. Every chain is non-inverting from scan_in to
+scan_out. The SDFH scan flops have an inverted output only, so the value
+held alternates in polarity from one flop to the next, and each chain of
+odd length ends in an inverter ahead of scan_out.
+
+Chain 0 passes from the clk_cfg flops to the clk_core flops through one
+``DLLx1_ASAP7_75t_L`` lockup latch (``scan_lockup_0_235``) clocked by
+clk_cfg. It is transparent while clk_cfg is low and holds the last clk_cfg
+bit through the next high phase, so the first clk_core flop captures it
+with either clock early.
+
+8.2 Test control
+----------------
+
+The test inputs are set as below in each mode.
+
+==========  ==========  ======  ==============================================
+Input       Functional  Shift   Effect when 1
+==========  ==========  ======  ==============================================
+scan_en     0           1       selects the scan input of every flop, opens
+                                every clock gate, and holds every SRAM chip
+                                enable low so that a shift leaves the tables
+                                and the class buffer unchanged
+test_mode   0           1       each synchronized reset follows its pin
+==========  ==========  ======  ==============================================
+
+scan_en is not an at-speed signal. It changes only between shift and
+capture at the 10 ns tester period, and the flow repairs its paths with ten
+clk_core cycles. From release 1.0 the hand-off shift constraints time
+scan_en as an input at the 10 ns shift period (3,000 ps maximum and 0 ps
+minimum input delay) and hold it at 0 in the functional mode, with
+test_mode held at 1 in shift. Run R10 was signed off with scan_en held at 1
+by case analysis in shift instead.
+
+9 Hand-off views
+================
+
+9.1 Views
+---------
+
+``make handoff`` writes the views below to build/handoff/, together with
+manifest.txt, which holds the SHA-256 sum of each. The views of run R10
+were written from its final layout.
+
+==============  ===============================  ==============================
+View            File                             Content
+==============  ===============================  ==============================
+GDS             lumajang_hte.gds                 final layout with the kit's
+                                                 cell layouts, the macros as
+                                                 black boxes without layout
+LEF abstract    lumajang_hte.lef                 outline, pins as placed,
+                                                 obstructions
+Netlist         lumajang_hte.v                   final netlist without taps,
+                                                 decaps and fillers
+Parasitics      lumajang_hte.spef                extraction of the final
+                                                 layout with the kit's rules,
+                                                 one set for every corner
+Liberty         lumajang_hte_ss.lib,             timing model of each corner,
+                lumajang_hte_tt.lib,             written in a session of its
+                lumajang_hte_ff.lib              own from the functional
+                                                 constraints, without port
+                                                 drivers, loads or source
+                                                 latency
+Constraints     lumajang_hte_func.sdc,           the block's constraints by
+                lumajang_hte_shift.sdc           mode, with the port delays
+                                                 resolved (see below)
+Technology      asap7_tech_7m.lef                seven-metal technology LEF
+                                                 derived from the kit
+Set-up script   setup_tech.tcl                   derives that LEF from the
+                                                 kit by removing every layer,
+                                                 via and via rule above M7,
+                                                 for reuse at the chip top
+==============  ===============================  ==============================
+
+The constraint views of run R10 were still copies of the project's
+constraints, which find the reference register of each port delay through
+the sign-off command's SDC helper. From release 1.0 they are written with
+the port delays resolved against the final layout.
+
+``make integration-report`` writes build/handoff/integration.rpt from the
+final layout and its parasitics. It holds every figure of these notes that
+is not credited to the sign-off command or a check, and the instance counts
+of the Lumajang-HTE design plan, section 12.3. It reads what the build
+holds, builds nothing, and stops with an error when an input is missing or
+cannot be read.
+
+9.2 Estimates and limits
+------------------------
+
+The following figures rest on models or samples and are estimates.
+
+* Every timing arc through a macro, at every corner, and the macro power.
+  The FakeRAM views exist at the typical corner only, and the constraints
+  give them twice the cell derate (10%).
+* The power and the static IR drop, which rest on the macro power.
+* DRC, which the sign-off command ran on 59 of the die's 294 windows in
+  run R10 with no judged marker. The 23,286 markers of 16 rules that stock
+  ASAP7 blocks also break were not judged.
+* LVS, which on ASAP7 traces metal to the cells' pins only, with the macros
+  as black boxes.
+
+10 Known weaknesses
+===================
+
+Two weaknesses of the block are known and accepted. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Weakness
+     - What the chip can see
+   * - Extra ingress credit (Lumajang-HTE design review, DR-17)
+     - A sector 1 to 3 whose index reads 0, for example after a bit error in
+       the sector index, aborts its flit and returns one credit, then starts
+       a flit that the port controller never paid for, whose abort returns a
+       second credit. The port controller can then send a flit into a full
+       half, which is dropped and counted in DROP_FULL. No stored flit is
+       corrupted.
+   * - Surviving mutant (Lumajang-HTE run log, section 2.8)
+     - One mutant of the sign-off draw survives. It inverts clk_core at the
+       clock gate of class-buffer entry 20, so that entry's flags load half a
+       cycle early. They are never read in a cycle in which they load, so no
+       port shows it.
