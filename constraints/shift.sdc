@@ -24,12 +24,9 @@ set_clock_uncertainty -hold  28 -from [get_clocks clk_cfg]  -to [get_clocks clk_
 # mode
 #----------------------------------------------------------
 
-# The tester holds scan_en high through shift, which selects every scan
-# input and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
-# test_mode is high for the whole test, so each synchronized reset follows
-# its pin.
+# scan_en switches between shift and capture, so it stays free and is
+# timed as an input. test_mode is high for the whole test, so each
+# synchronized reset follows its pin.
 set_case_analysis 1 [get_ports test_mode]
 
 #----------------------------------------------------------

@@ -11,7 +11,7 @@ PYTHON_EXE   ?= python3
 BACKEND_ENV  := OUT_DIR=$(BACKEND_DIR) TECH_LEF=$(BACKEND_LEF) THREADS=$(THREADS)
 BACKEND_RUN  := openroad -no_init -no_splash -exit
 
-.PHONY: cts grt route finish eco gds check-clocks backend-cases
+.PHONY: cts grt route finish eco gds check-clocks backend-cases report-scan-enable
 
 cts:    $(BACKEND_DIR)/5_1_cts.odb
 grt:    $(BACKEND_DIR)/5_2_grt.odb
@@ -105,6 +105,15 @@ CLOCK_CHECK_ENV := $(BACKEND_ENV) CHECK_DB=$(BACKEND_DIR)/6_final.odb CHECK_SPEF
 check-clocks: $(BACKEND_DIR)/6_final.odb
 	$(CLOCK_CHECK_ENV) $(BACKEND_RUN) scripts/check_clock_slew.tcl
 	$(CLOCK_CHECK_ENV) $(BACKEND_RUN) scripts/check_clock_balance.tcl
+
+# scan_en is timed only in shift mode, so its slack and slew are reported
+# there at each corner, one session a corner.
+report-scan-enable: $(BACKEND_DIR)/6_final.odb
+	@for corner in ss tt ff; do \
+	    $(CLOCK_CHECK_ENV) CORNER=$$corner $(BACKEND_RUN) scripts/report_scan_enable.tcl \
+	        > $(BACKEND_DIR)/scan_enable_$$corner.rpt 2>&1 || { tail -5 $(BACKEND_DIR)/scan_enable_$$corner.rpt; exit 1; }; \
+	    grep "^report_scan_enable:" $(BACKEND_DIR)/scan_enable_$$corner.rpt; \
+	done
 
 # Each case feeds a clock check a bad input. It passes only when the check
 # fails (exit 1) with the line that the case expects, never when the check
