@@ -38,7 +38,7 @@ signoff: gds handoff
 signoff-run:
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for check in check-latency check-xprop own-checks check-clocks check-selftest backend-cases check-handoff handoff-cases; do \
+	for check in check-latency check-xprop own-checks check-clocks report-scan-enable check-selftest backend-cases check-handoff handoff-cases integration-report integration-cases; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

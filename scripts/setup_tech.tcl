@@ -4,7 +4,7 @@
 #==========================================================
 
 set top_layer  M7
-set kit_lef    [file join $::env(FLOW_HOME) platforms asap7 lef asap7_tech_1x_201209.lef]
+set kit_lef    ""
 set tech_lef   [file join build tech asap7_tech_7m.lef]
 set check_only ""
 
@@ -16,6 +16,13 @@ foreach {option value} $argv {
         -check  { set check_only $value }
         default { puts stderr "setup_tech: unknown option $option"; exit 2 }
     }
+}
+if {$kit_lef eq "" && [info exists ::env(FLOW_HOME)]} {
+    set kit_lef [file join $::env(FLOW_HOME) platforms asap7 lef asap7_tech_1x_201209.lef]
+}
+if {$kit_lef eq ""} {
+    puts stderr "setup_tech: give the kit's technology LEF with -in"
+    exit 2
 }
 
 #----------------------------------------------------------
