@@ -231,13 +231,14 @@ Core        135.54 x 203.31          27,557
 Die         139.86 x 209.79          29,341
 ==========  =======================  =============
 
-The utilization at floorplan is 52.19%. After placement the block holds
-36,762 instances, 2,868 of them taps. ``LANES`` is set to 4, the largest
+The utilization at floorplan is 52.19%. After placement (run R10) the block
+holds 36,814 instances, 2,868 of them taps. ``LANES`` is set to 4, the largest
 value allowed, because only four lanes take every sector in one cycle
 (section 1). The measured size is compared with the estimate in section
 12.3. From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, and the run record names it. The die adds a margin of 1.08 um (four rows of 0.27 um) around the
-core for pin access.
+review or a failing test, and the run record names it. The die adds a margin
+of 2.16 um (40 sites) east and west and 3.24 um (12 rows) north and south
+around the core for pin access, which keeps the die at 1.5:1.
 
 6.2 Macro placement
 -------------------
@@ -290,6 +291,10 @@ pin step along the west edge follows from the edge length.
 
 The north pins alternate between M5 and M7 at the same 0.192 um step (4 M5
 tracks and 3 M7 tracks), spanning 30.2 um near the middle of the edge.
+The pins were placed on the routing grids of the final outline, so the
+layout of run R10 differs from these planning figures. Its west pins span
+2.000 to 207.804 um (a mean step of 0.188 um), and its north pins span
+6.972 to 83.920 um (a mean step of 0.490 um).
 
 8 Power grid
 ============
@@ -361,8 +366,8 @@ the floorplan stage swaps them to SDFH cells. SDFHx1 has only an inverted
 output, so the chain inverts its data at such a cell, and the scan flush
 accounts for it.
 
-The flops are stitched into 16 chains, balanced to within one flop (about
-680 flops each), by their placement after global placement. A chain that
+The flops are stitched into 16 chains, balanced to within one flop (442 or
+443 flops each in run R10), by their placement after global placement. A chain that
 passes between clk_core and clk_cfg flops gets a DLLx1_ASAP7_75t_L lockup
 latch at the crossing. In scan shift both clocks run at 10 ns in phase,
 scan_en and test_mode are 1, every clock gate is open, and each
