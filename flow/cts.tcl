@@ -299,11 +299,13 @@ foreach clock {clk_core clk_cfg} {
 # macro clock pins onto register leaves
 #----------------------------------------------------------
 
-# Each macro gets a strong buffer of its own beside its clock pins, driven
+# Each macro clock pin gets a strong buffer of its own beside it, driven
 # from the net that feeds the nearest register leaf buffer, so the macro is
 # clocked near the level of that leaf. A second buffer beside the leaf
 # buffer drives the wire between them, because that wire alone stretched
-# the feed net and slowed its edges (79 ps at TT).
+# the feed net and slowed its edges (79 ps at TT). The register files have
+# two clock pins of 25 fF each, and one buffer on both gave 67 ps at SS in
+# R10, so they get a buffer for each pin.
 set macro_buffer      BUFx12_ASAP7_75t_L
 set macro_feed_buffer BUFx4_ASAP7_75t_L
 
@@ -314,6 +316,7 @@ foreach entry $macro_clocks {
 }
 
 set hung 0
+set fed_leaves {}
 dict for {key iterms} $macro_groups {
     lassign $key inst_name root_name
     if {![info exists leaf_nets($root_name)]} {
@@ -340,26 +343,24 @@ dict for {key iterms} $macro_groups {
         if {[$input isInputSignal]} { set feed [$input getNet] }
     }
 
-    set load_pins {}
+    set buffer_pins {}
     foreach iterm $iterms {
         $iterm connect $feed
-        lappend load_pins [get_pins "$inst_name/[[$iterm getMTerm] getName]"]
-    }
-    insert_buffer -net [$feed getName] -load_pins $load_pins -buffer_cell $macro_buffer \
-        -location [list [expr {double($pin_x) / $dbu - $macro_halo - 2.0}] [expr {double($pin_y) / $dbu}]] \
-        -buffer_name macro_clock_buffer -net_name macro_clock_net
-    set macro_net [[lindex $iterms 0] getNet]
-    set macro_driver ""
-    foreach iterm [$macro_net getITerms] {
-        if {[$iterm isOutputSignal]} { set macro_driver [$iterm getInst] }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -net [$feed getName] -load_pins [get_pins "$inst_name/[[$iterm getMTerm] getName]"] \
+            -buffer_cell $macro_buffer \
+            -location [list [expr {double($x) / $dbu - $macro_halo - 2.0}] [expr {double($y) / $dbu}]] \
+            -buffer_name macro_clock_buffer -net_name macro_clock_net
+        lappend buffer_pins [get_pins "[[net_driver [$iterm getNet]] getName]/A"]
     }
     lassign [$best getLocation] leaf_x leaf_y
-    insert_buffer -net [$feed getName] -load_pins [get_pins "[$macro_driver getName]/A"] \
+    insert_buffer -net [$feed getName] -load_pins $buffer_pins \
         -buffer_cell $macro_feed_buffer \
         -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
         -buffer_name macro_clock_buffer -net_name macro_clock_net
     puts [format "cts: %s fed beside %s, %.1f um away" $inst_name [$best getName] \
         [expr {double($best_distance) / $dbu}]]
+    dict set fed_leaves [$best getName] 1
     incr hung [llength $iterms]
 }
 puts "cts: $hung macro clock pins joined to register leaves"
@@ -369,6 +370,114 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set corners {ss ff}
+
+#----------------------------------------------------------
+# fed leaf nets split at their far loads
+#----------------------------------------------------------
+
+# The tree builder sized each leaf input net before the macro feeds joined
+# it. Where the net spans the block, feeds at its far end slow the edges
+# there (clknet_4_1__leaf_clk_core_regs reached 76 ps at SS on the
+# placement estimate in R10). Such a net gets a copy of its driver, fed
+# from the same input net, and the loads nearer the farthest load than the
+# driver move onto the copy. Each load keeps its number of stages, so the
+# balance of the tree holds.
+set feed_slew_limit 45.0
+set split_fractions {0.3 0.4 0.5 0.6 0.7 0.8 0.9 1.0}
+
+proc worst_load_slew {nets} {
+    set worst 0.0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+set split_nets {}
+foreach leaf_name [dict keys $fed_leaves] {
+    set net [[[$block findInst $leaf_name] findITerm A] getNet]
+    if {[dict exists $split_nets [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_tree_buffer [$driver getMaster]]} continue
+    set before [worst_load_slew [list $net]]
+    if {$before <= $feed_slew_limit} continue
+
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set farthest -1
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $farthest} {
+            set farthest $distance
+            set end_x $x
+            set end_y $y
+        }
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $end_x) + abs($y - $end_y) >= abs($x - $driver_x) + abs($y - $driver_y)} continue
+        lappend far $iterm
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    if {[llength $far] == [llength $loads]} {
+        puts "cts: [$net getName] has no near loads to keep, left whole"
+        continue
+    }
+    set far_x [expr {$sum_x / [llength $far]}]
+    set far_y [expr {$sum_y / [llength $far]}]
+
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_far"]
+    set far_net [odb::dbNet_create $block "[$net getName]_far"]
+    $far_net setSigType [$net getSigType]
+    foreach iterm [$driver getITerms] {
+        set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            $copy_iterm connect $far_net
+        } elseif {[$iterm getNet] ne "NULL"} {
+            $copy_iterm connect [$iterm getNet]
+        }
+        if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+    }
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    $copy setPlacementStatus PLACED
+
+    # At the far loads the copy loads its input net with the whole wire
+    # from the driver, which then becomes the slow net. The copy goes to the
+    # point on that line where the slower of the three nets is fastest.
+    set best_fraction ""
+    set best_slew 0.0
+    foreach fraction $split_fractions {
+        $copy setLocation [expr {round($driver_x + ($far_x - $driver_x) * $fraction)}] \
+                          [expr {round($driver_y + ($far_y - $driver_y) * $fraction)}]
+        estimate_parasitics -placement
+        set slew [worst_load_slew [list $input_net $net $far_net]]
+        if {$best_fraction eq "" || $slew < $best_slew} {
+            set best_fraction $fraction
+            set best_slew $slew
+        }
+    }
+    $copy setLocation [expr {round($driver_x + ($far_x - $driver_x) * $best_fraction)}] \
+                      [expr {round($driver_y + ($far_y - $driver_y) * $best_fraction)}]
+    dict set split_nets [$net getName] 1
+    puts [format "cts: %s split, %d of %d loads onto %s at %.1f of the way, worst load slew at ss %.1f ps, was %.1f ps" \
+        [$net getName] [llength $far] [llength $loads] [$copy getName] $best_fraction $best_slew $before]
+}
+estimate_parasitics -placement
 
 #----------------------------------------------------------
 # clk_cfg root delay
