@@ -305,9 +305,13 @@ foreach clock {clk_core clk_cfg} {
 # buffer drives the wire between them, because that wire alone stretched
 # the feed net and slowed its edges (79 ps at TT). The register files have
 # two clock pins of 25 fF each, and one buffer on both gave 67 ps at SS in
-# R10, so they get a buffer for each pin.
-set macro_buffer      BUFx12_ASAP7_75t_L
-set macro_feed_buffer BUFx4_ASAP7_75t_L
+# R10, so they get a buffer for each pin. A feed wire longer than 50 um
+# gets the strong buffer, because with BUFx4 the 73 um wire to the lane 2
+# route macro ended at 50 ps at TT on the global route estimate.
+set macro_buffer         BUFx12_ASAP7_75t_L
+set macro_feed_buffer    BUFx4_ASAP7_75t_L
+set long_feed_buffer     BUFx12_ASAP7_75t_L
+set long_feed_distance   [expr {50.0 * $dbu}]
 
 set macro_groups {}
 foreach entry $macro_clocks {
@@ -353,13 +357,15 @@ dict for {key iterms} $macro_groups {
             -buffer_name macro_clock_buffer -net_name macro_clock_net
         lappend buffer_pins [get_pins "[[net_driver [$iterm getNet]] getName]/A"]
     }
+    set feed_buffer $macro_feed_buffer
+    if {$best_distance > $long_feed_distance} { set feed_buffer $long_feed_buffer }
     lassign [$best getLocation] leaf_x leaf_y
     insert_buffer -net [$feed getName] -load_pins $buffer_pins \
-        -buffer_cell $macro_feed_buffer \
+        -buffer_cell $feed_buffer \
         -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
         -buffer_name macro_clock_buffer -net_name macro_clock_net
-    puts [format "cts: %s fed beside %s, %.1f um away" $inst_name [$best getName] \
-        [expr {double($best_distance) / $dbu}]]
+    puts [format "cts: %s fed beside %s by %s, %.1f um away" $inst_name [$best getName] \
+        $feed_buffer [expr {double($best_distance) / $dbu}]]
     dict set fed_leaves [$best getName] 1
     incr hung [llength $iterms]
 }
@@ -378,12 +384,12 @@ set corners {ss ff}
 # The tree builder sized each leaf input net before the macro feeds joined
 # it. Where the net spans the block, feeds at its far end slow the edges
 # there (clknet_4_1__leaf_clk_core_regs reached 76 ps at SS on the
-# placement estimate in R10). Such a net gets a copy of its driver, fed
-# from the same input net, and the loads nearer the farthest load than the
-# driver move onto the copy. Each load keeps its number of stages, so the
-# balance of the tree holds.
-set feed_slew_limit 45.0
-set split_fractions {0.3 0.4 0.5 0.6 0.7 0.8 0.9 1.0}
+# placement estimate in R10). Such a net gets a copy of its driver, and the
+# loads nearer the farthest load than the driver move onto the copy. Each
+# load keeps its number of stages, so the balance of the tree holds.
+set feed_slew_limit     45.0
+set split_fractions     {0.0 0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9 1.0}
+set sibling_delay_limit 2.0
 
 proc worst_load_slew {nets} {
     set worst 0.0
@@ -397,10 +403,93 @@ proc worst_load_slew {nets} {
     return $worst
 }
 
+proc input_net_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+# Late arrival at the output of each other tree buffer on a net, or at the
+# pin itself for any other load
+proc sibling_arrivals {net skipped} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[lsearch -exact $skipped [$inst getName]] >= 0} continue
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[is_tree_buffer [$inst getMaster]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { set pin_name "[$inst getName]/[[$output getMTerm] getName]" }
+            }
+        }
+        dict set arrivals $pin_name [get_property [get_pins $pin_name] arrival_max_rise]
+    }
+    return $arrivals
+}
+
+proc added_delay {before} {
+    set worst 0.0
+    dict for {pin arrival} $before {
+        set worst [expr {max($worst, [get_property [get_pins $pin] arrival_max_rise] - $arrival)}]
+    }
+    return $worst
+}
+
+# A copy of a tree buffer on the same input net, driving a new net
+proc copy_tree_buffer {driver copy_name net_name} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+    set output_net [odb::dbNet_create $block $net_name]
+    $output_net setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+        set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            $copy_iterm connect $output_net
+        } elseif {[$iterm getNet] ne "NULL"} {
+            $copy_iterm connect [$iterm getNet]
+        }
+    }
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    return [list $copy $output_net]
+}
+
+# The copy goes to the point on the line from the driver to the far loads
+# where the slowest of the given nets is fastest, among the points that
+# delay the other branches by no more than the limit. Returns the fraction
+# of the way, the slew and the added delay, or an empty list.
+proc place_copy {copy from to nets siblings} {
+    global split_fractions sibling_delay_limit
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set best {}
+    foreach fraction $split_fractions {
+        $copy setLocation [expr {round($from_x + ($to_x - $from_x) * $fraction)}] \
+                          [expr {round($from_y + ($to_y - $from_y) * $fraction)}]
+        estimate_parasitics -placement
+        set delay [added_delay $siblings]
+        if {$delay > $sibling_delay_limit} continue
+        set slew [worst_load_slew $nets]
+        if {![llength $best] || $slew < [lindex $best 1]} {
+            set best [list $fraction $slew $delay]
+        }
+    }
+    if {[llength $best]} {
+        set fraction [lindex $best 0]
+        $copy setLocation [expr {round($from_x + ($to_x - $from_x) * $fraction)}] \
+                          [expr {round($from_y + ($to_y - $from_y) * $fraction)}]
+    }
+    estimate_parasitics -placement
+    return $best
+}
+
 set split_nets {}
 foreach leaf_name [dict keys $fed_leaves] {
     set net [[[$block findInst $leaf_name] findITerm A] getNet]
     if {[dict exists $split_nets [$net getName]]} continue
+    dict set split_nets [$net getName] 1
     set driver [net_driver $net]
     if {$driver eq "" || ![is_tree_buffer [$driver getMaster]]} continue
     set before [worst_load_slew [list $net]]
@@ -435,49 +524,69 @@ foreach leaf_name [dict keys $fed_leaves] {
         puts "cts: [$net getName] has no near loads to keep, left whole"
         continue
     }
-    set far_x [expr {$sum_x / [llength $far]}]
-    set far_y [expr {$sum_y / [llength $far]}]
+    set far_point [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
 
-    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_far"]
-    set far_net [odb::dbNet_create $block "[$net getName]_far"]
-    $far_net setSigType [$net getSigType]
-    foreach iterm [$driver getITerms] {
-        set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
-        if {[$iterm isOutputSignal]} {
-            $copy_iterm connect $far_net
-        } elseif {[$iterm getNet] ne "NULL"} {
-            $copy_iterm connect [$iterm getNet]
-        }
-        if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+    # other branches of the input net and of the net above it
+    set input_net [input_net_of $driver]
+    set upper_driver [net_driver $input_net]
+    set upper_net ""
+    set siblings [sibling_arrivals $input_net [list [$driver getName]]]
+    if {$upper_driver ne "" && [is_tree_buffer [$upper_driver getMaster]]} {
+        set upper_net [input_net_of $upper_driver]
+        set siblings [dict merge $siblings [sibling_arrivals $upper_net [list [$upper_driver getName]]]]
     }
+
+    lassign [copy_tree_buffer $driver "[$driver getName]_far" "[$net getName]_far"] copy far_net
     foreach iterm $far {
         $iterm disconnect
         $iterm connect $far_net
     }
-    $copy setPlacementStatus PLACED
+    set placed [place_copy $copy [list $driver_x $driver_y] $far_point \
+        [list $input_net $net $far_net] $siblings]
+    set level "beside its driver"
 
-    # At the far loads the copy loads its input net with the whole wire
-    # from the driver, which then becomes the slow net. The copy goes to the
-    # point on that line where the slower of the three nets is fastest.
-    set best_fraction ""
-    set best_slew 0.0
-    foreach fraction $split_fractions {
-        $copy setLocation [expr {round($driver_x + ($far_x - $driver_x) * $fraction)}] \
-                          [expr {round($driver_y + ($far_y - $driver_y) * $fraction)}]
-        estimate_parasitics -placement
-        set slew [worst_load_slew [list $input_net $net $far_net]]
-        if {$best_fraction eq "" || $slew < $best_slew} {
-            set best_fraction $fraction
-            set best_slew $slew
+    # Even beside its driver the copy can load the input net by more than
+    # the other branches allow, or the best allowed point leaves the far
+    # loads slow. The driver above is then copied as well, beside itself,
+    # and the driver and its copy both move onto it. The long wire to the
+    # far loads stays off the input net, whose other branches now see one
+    # load less (the egress registers on clknet_4_0 were 8.8 ps later when
+    # the copy hung on that net).
+    if {$upper_net ne "" && (![llength $placed] || [lindex $placed 1] > $feed_slew_limit)} {
+        lassign [copy_tree_buffer $upper_driver "[$driver getName]_far_upper" "[$net getName]_far_upper"] \
+            upper_copy upper_far_net
+        foreach inst [list $copy $driver] {
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $upper_far_net
         }
+        set placed [place_copy $copy [list $driver_x $driver_y] $far_point \
+            [list $upper_far_net $net $far_net] $siblings]
+        set level "on a copy of [$upper_driver getName]"
     }
-    $copy setLocation [expr {round($driver_x + ($far_x - $driver_x) * $best_fraction)}] \
-                      [expr {round($driver_y + ($far_y - $driver_y) * $best_fraction)}]
-    dict set split_nets [$net getName] 1
-    puts [format "cts: %s split, %d of %d loads onto %s at %.1f of the way, worst load slew at ss %.1f ps, was %.1f ps" \
-        [$net getName] [llength $far] [llength $loads] [$copy getName] $best_fraction $best_slew $before]
+
+    if {![llength $placed] || [lindex $placed 1] >= $before} {
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $far_net
+        if {[info exists upper_copy]} {
+            [$driver findITerm A] disconnect
+            [$driver findITerm A] connect $input_net
+            odb::dbInst_destroy $upper_copy
+            odb::dbNet_destroy $upper_far_net
+            unset upper_copy
+        }
+        estimate_parasitics -placement
+        puts "cts: [$net getName] left whole, no copy position keeps the other branches in time"
+        continue
+    }
+    unset -nocomplain upper_copy
+    lassign $placed fraction slew delay
+    puts [format "cts: %s split, %d of %d loads onto %s %s at %.1f of the way, worst load slew at ss %.1f ps, was %.1f ps, other branches %+.1f ps" \
+        [$net getName] [llength $far] [llength $loads] [$copy getName] $level $fraction $slew $before $delay]
 }
-estimate_parasitics -placement
 
 #----------------------------------------------------------
 # clk_cfg root delay
