@@ -299,13 +299,19 @@ foreach clock {clk_core clk_cfg} {
 # macro clock pins onto register leaves
 #----------------------------------------------------------
 
-# Each macro gets a strong buffer of its own beside its clock pins, driven
+# Each macro clock pin gets a strong buffer of its own beside it, driven
 # from the net that feeds the nearest register leaf buffer, so the macro is
 # clocked near the level of that leaf. A second buffer beside the leaf
 # buffer drives the wire between them, because that wire alone stretched
-# the feed net and slowed its edges (79 ps at TT).
-set macro_buffer      BUFx12_ASAP7_75t_L
-set macro_feed_buffer BUFx4_ASAP7_75t_L
+# the feed net and slowed its edges (79 ps at TT). The register files have
+# two clock pins of 25 fF each, and one buffer on both gave 67 ps at SS in
+# R10, so they get a buffer for each pin. A feed wire longer than 50 um
+# gets the strong buffer, because with BUFx4 the 73 um wire to the lane 2
+# route macro ended at 50 ps at TT on the global route estimate.
+set macro_buffer         BUFx12_ASAP7_75t_L
+set macro_feed_buffer    BUFx4_ASAP7_75t_L
+set long_feed_buffer     BUFx12_ASAP7_75t_L
+set long_feed_distance   [expr {50.0 * $dbu}]
 
 set macro_groups {}
 foreach entry $macro_clocks {
@@ -314,6 +320,7 @@ foreach entry $macro_clocks {
 }
 
 set hung 0
+set fed_leaves {}
 dict for {key iterms} $macro_groups {
     lassign $key inst_name root_name
     if {![info exists leaf_nets($root_name)]} {
@@ -340,26 +347,26 @@ dict for {key iterms} $macro_groups {
         if {[$input isInputSignal]} { set feed [$input getNet] }
     }
 
-    set load_pins {}
+    set buffer_pins {}
     foreach iterm $iterms {
         $iterm connect $feed
-        lappend load_pins [get_pins "$inst_name/[[$iterm getMTerm] getName]"]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -net [$feed getName] -load_pins [get_pins "$inst_name/[[$iterm getMTerm] getName]"] \
+            -buffer_cell $macro_buffer \
+            -location [list [expr {double($x) / $dbu - $macro_halo - 2.0}] [expr {double($y) / $dbu}]] \
+            -buffer_name macro_clock_buffer -net_name macro_clock_net
+        lappend buffer_pins [get_pins "[[net_driver [$iterm getNet]] getName]/A"]
     }
-    insert_buffer -net [$feed getName] -load_pins $load_pins -buffer_cell $macro_buffer \
-        -location [list [expr {double($pin_x) / $dbu - $macro_halo - 2.0}] [expr {double($pin_y) / $dbu}]] \
-        -buffer_name macro_clock_buffer -net_name macro_clock_net
-    set macro_net [[lindex $iterms 0] getNet]
-    set macro_driver ""
-    foreach iterm [$macro_net getITerms] {
-        if {[$iterm isOutputSignal]} { set macro_driver [$iterm getInst] }
-    }
+    set feed_buffer $macro_feed_buffer
+    if {$best_distance > $long_feed_distance} { set feed_buffer $long_feed_buffer }
     lassign [$best getLocation] leaf_x leaf_y
-    insert_buffer -net [$feed getName] -load_pins [get_pins "[$macro_driver getName]/A"] \
-        -buffer_cell $macro_feed_buffer \
+    insert_buffer -net [$feed getName] -load_pins $buffer_pins \
+        -buffer_cell $feed_buffer \
         -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
         -buffer_name macro_clock_buffer -net_name macro_clock_net
-    puts [format "cts: %s fed beside %s, %.1f um away" $inst_name [$best getName] \
-        [expr {double($best_distance) / $dbu}]]
+    puts [format "cts: %s fed beside %s by %s, %.1f um away" $inst_name [$best getName] \
+        $feed_buffer [expr {double($best_distance) / $dbu}]]
+    dict set fed_leaves [$best getName] 1
     incr hung [llength $iterms]
 }
 puts "cts: $hung macro clock pins joined to register leaves"
@@ -369,6 +376,217 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set corners {ss ff}
+
+#----------------------------------------------------------
+# fed leaf nets split at their far loads
+#----------------------------------------------------------
+
+# The tree builder sized each leaf input net before the macro feeds joined
+# it. Where the net spans the block, feeds at its far end slow the edges
+# there (clknet_4_1__leaf_clk_core_regs reached 76 ps at SS on the
+# placement estimate in R10). Such a net gets a copy of its driver, and the
+# loads nearer the farthest load than the driver move onto the copy. Each
+# load keeps its number of stages, so the balance of the tree holds.
+set feed_slew_limit     45.0
+set split_fractions     {0.0 0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9 1.0}
+set sibling_delay_limit 2.0
+
+proc worst_load_slew {nets} {
+    set worst 0.0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+proc input_net_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+# Late arrival at the output of each other tree buffer on a net, or at the
+# pin itself for any other load
+proc sibling_arrivals {net skipped} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[lsearch -exact $skipped [$inst getName]] >= 0} continue
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[is_tree_buffer [$inst getMaster]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { set pin_name "[$inst getName]/[[$output getMTerm] getName]" }
+            }
+        }
+        dict set arrivals $pin_name [get_property [get_pins $pin_name] arrival_max_rise]
+    }
+    return $arrivals
+}
+
+proc added_delay {before} {
+    set worst 0.0
+    dict for {pin arrival} $before {
+        set worst [expr {max($worst, [get_property [get_pins $pin] arrival_max_rise] - $arrival)}]
+    }
+    return $worst
+}
+
+# A copy of a tree buffer on the same input net, driving a new net
+proc copy_tree_buffer {driver copy_name net_name} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+    set output_net [odb::dbNet_create $block $net_name]
+    $output_net setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+        set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            $copy_iterm connect $output_net
+        } elseif {[$iterm getNet] ne "NULL"} {
+            $copy_iterm connect [$iterm getNet]
+        }
+    }
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    return [list $copy $output_net]
+}
+
+# The copy goes to the point on the line from the driver to the far loads
+# where the slowest of the given nets is fastest, among the points that
+# delay the other branches by no more than the limit. Returns the fraction
+# of the way, the slew and the added delay, or an empty list.
+proc place_copy {copy from to nets siblings} {
+    global split_fractions sibling_delay_limit
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set best {}
+    foreach fraction $split_fractions {
+        $copy setLocation [expr {round($from_x + ($to_x - $from_x) * $fraction)}] \
+                          [expr {round($from_y + ($to_y - $from_y) * $fraction)}]
+        estimate_parasitics -placement
+        set delay [added_delay $siblings]
+        if {$delay > $sibling_delay_limit} continue
+        set slew [worst_load_slew $nets]
+        if {![llength $best] || $slew < [lindex $best 1]} {
+            set best [list $fraction $slew $delay]
+        }
+    }
+    if {[llength $best]} {
+        set fraction [lindex $best 0]
+        $copy setLocation [expr {round($from_x + ($to_x - $from_x) * $fraction)}] \
+                          [expr {round($from_y + ($to_y - $from_y) * $fraction)}]
+    }
+    estimate_parasitics -placement
+    return $best
+}
+
+set split_nets {}
+foreach leaf_name [dict keys $fed_leaves] {
+    set net [[[$block findInst $leaf_name] findITerm A] getNet]
+    if {[dict exists $split_nets [$net getName]]} continue
+    dict set split_nets [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_tree_buffer [$driver getMaster]]} continue
+    set before [worst_load_slew [list $net]]
+    if {$before <= $feed_slew_limit} continue
+
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set farthest -1
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $farthest} {
+            set farthest $distance
+            set end_x $x
+            set end_y $y
+        }
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $end_x) + abs($y - $end_y) >= abs($x - $driver_x) + abs($y - $driver_y)} continue
+        lappend far $iterm
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    if {[llength $far] == [llength $loads]} {
+        puts "cts: [$net getName] has no near loads to keep, left whole"
+        continue
+    }
+    set far_point [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+
+    # other branches of the input net and of the net above it
+    set input_net [input_net_of $driver]
+    set upper_driver [net_driver $input_net]
+    set upper_net ""
+    set siblings [sibling_arrivals $input_net [list [$driver getName]]]
+    if {$upper_driver ne "" && [is_tree_buffer [$upper_driver getMaster]]} {
+        set upper_net [input_net_of $upper_driver]
+        set siblings [dict merge $siblings [sibling_arrivals $upper_net [list [$upper_driver getName]]]]
+    }
+
+    lassign [copy_tree_buffer $driver "[$driver getName]_far" "[$net getName]_far"] copy far_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    set placed [place_copy $copy [list $driver_x $driver_y] $far_point \
+        [list $input_net $net $far_net] $siblings]
+    set level "beside its driver"
+
+    # Even beside its driver the copy can load the input net by more than
+    # the other branches allow, or the best allowed point leaves the far
+    # loads slow. The driver above is then copied as well, beside itself,
+    # and the driver and its copy both move onto it. The long wire to the
+    # far loads stays off the input net, whose other branches now see one
+    # load less (the egress registers on clknet_4_0 were 8.8 ps later when
+    # the copy hung on that net).
+    if {$upper_net ne "" && (![llength $placed] || [lindex $placed 1] > $feed_slew_limit)} {
+        lassign [copy_tree_buffer $upper_driver "[$driver getName]_far_upper" "[$net getName]_far_upper"] \
+            upper_copy upper_far_net
+        foreach inst [list $copy $driver] {
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $upper_far_net
+        }
+        set placed [place_copy $copy [list $driver_x $driver_y] $far_point \
+            [list $upper_far_net $net $far_net] $siblings]
+        set level "on a copy of [$upper_driver getName]"
+    }
+
+    if {![llength $placed] || [lindex $placed 1] >= $before} {
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $far_net
+        if {[info exists upper_copy]} {
+            [$driver findITerm A] disconnect
+            [$driver findITerm A] connect $input_net
+            odb::dbInst_destroy $upper_copy
+            odb::dbNet_destroy $upper_far_net
+            unset upper_copy
+        }
+        estimate_parasitics -placement
+        puts "cts: [$net getName] left whole, no copy position keeps the other branches in time"
+        continue
+    }
+    unset -nocomplain upper_copy
+    lassign $placed fraction slew delay
+    puts [format "cts: %s split, %d of %d loads onto %s %s at %.1f of the way, worst load slew at ss %.1f ps, was %.1f ps, other branches %+.1f ps" \
+        [$net getName] [llength $far] [llength $loads] [$copy getName] $level $fraction $slew $before $delay]
+}
 
 #----------------------------------------------------------
 # clk_cfg root delay
