@@ -71,10 +71,8 @@ set summary [open [file join $out_dir 6_eco_summary.rpt] w]
 puts $summary [timing_line before]
 puts $summary "before  routing violations $route_violations"
 
-# Hold is repaired to a margin, because the signal nets are routed again
-# after repair and sign-off extracts the layout once more. In run R07 a
-# 5 ps margin at repair became -0.8 ps at FF after the reroute, on a
-# register-to-SRAM write data path, so the margin is twice the change seen.
+# Hold keeps a margin for the chip top, where flat timing reads hold
+# inside a block a few picoseconds worse than the block alone.
 set setup_margin 0
 set hold_margin  12
 
@@ -114,6 +112,15 @@ if {$timing_misses} {
     remove_fillers
     set before [instance_states]
 
+    # The placement estimate comes ahead of the SPEF, so that every net the
+    # repair changes is estimated again. Nets read only from SPEF kept the
+    # parasitics of their old route after a buffer split them: in R10 a flop
+    # output that reached one hold buffer still carried its 11.7 fF route to
+    # a register file, and a path counted at +12 ps of hold read +2.3 ps.
+    estimate_parasitics -placement
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+
     # Slew and load are repaired with a margin, since the reroute below
     # lengthens some wires. In run R08 an INVx1 left at 321 ps on a
     # 100 um net against the 320 ps limit after it.
@@ -145,8 +152,7 @@ if {$timing_misses} {
     }
 
     # Nets on a new, resized, moved or removed cell lose their wires and are
-    # routed again, and so do the nets of cells within a site row of them,
-    # whose pin access the new neighbours can change.
+    # routed again. Every other wire stays as it is.
     set after [instance_states]
     set touched {}
     dict for {name state} $before {
@@ -154,31 +160,9 @@ if {$timing_misses} {
             foreach net_name [lindex $state 3] { dict set touched $net_name 1 }
         }
     }
-    set boxes {}
     dict for {name state} $after {
         if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
         foreach net_name [lindex $state 3] { dict set touched $net_name 1 }
-        set box [[$block findInst $name] getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set reach [$block getDbUnitsPerMicron]
-    set rows {}
-    foreach inst [$block getInsts] {
-        dict lappend rows [[$inst getBBox] yMin] $inst
-    }
-    foreach area $boxes {
-        lassign $area x_min y_min x_max y_max
-        dict for {row_y insts} $rows {
-            if {$row_y >= $y_max + $reach || $row_y < $y_min - 2 * $reach} continue
-            foreach inst $insts {
-                set box [$inst getBBox]
-                if {[$box xMax] + $reach > $x_min && [$box xMin] - $reach < $x_max} {
-                    foreach net_name [lindex [dict get $after [$inst getName]] 3] {
-                        dict set touched $net_name 1
-                    }
-                }
-            }
-        }
     }
     set rerouted 0
     dict for {name flag} $touched {
@@ -262,43 +246,60 @@ if {$timing_misses} {
     # Supply pins of the new cells and spacers must be on their nets before
     # routing, or the router sees their rails as foreign metal.
     global_connect
-    puts $summary [format "repair  cells changed %d  nets rerouted %d  spacers restored %d of %d  fillers %d" \
+    puts $summary [format "repair  cells changed %d  nets cleared %d  spacers restored %d of %d  fillers %d" \
         [dict size $changed] $rerouted $restored [llength $spacers] $filled]
+    estimate_parasitics -placement
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+    puts $summary [timing_line expect]
 }
 
 #----------------------------------------------------------
 # detailed route
 #----------------------------------------------------------
 
-if {$timing_misses || $route_violations > 0} {
-    # On a routed block the router checks the clock tree's double-spacing
-    # rule against the cells' own M1 pins and rails, finds hundreds of
-    # markers that the first route never had, and then stops on pin access
-    # (DRT-1231). The clock wires keep the spacing they were routed with,
-    # so the rule is taken off before the incremental route.
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-        }
+proc rule_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { lappend names [$net getName] }
     }
+    return $names
+}
+set rule_nets [rule_nets]
 
-    # Signal wires are routed again in full along the kept guides. An
-    # incremental route of only the touched nets stopped on a pin without
-    # an access point (DRT-1231) beside the old wires of untouched nets, and
-    # after clearing those it ended at 479 violations (run R07). The clock
-    # wires stay as they were routed.
+if {$timing_misses || $route_violations > 0} {
+    # Only the cleared nets are routed. The clock nets keep their wires and
+    # their double-spacing rule, which the router checks new wires against.
     set cleared 0
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             incr cleared
         }
     }
-    puts $summary "route   $cleared signal nets routed again"
+    puts $summary "route   $cleared nets to route, [llength $rule_nets] clock nets keep their rule"
+    write_db [file join $out_dir 6_2_eco.odb]
+
+    # On a routed block the router can stop on a pin without an access point
+    # (DRT-1231) of a cell the repair did not touch, once a neighbour's rip-up
+    # reaches that pin's net. The net of that pin then loses its wires too,
+    # and the route starts again.
     set drc_report [file join $out_dir 6_eco_drc.rpt]
-    detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+    set attempts 0
+    while 1 {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        incr attempts
+        if {$attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+            error "eco: detailed route stopped: $message"
+        }
+        set pin_net [[$block findITerm $pin_name] getNet]
+        puts $summary "route   attempt $attempts stopped at $pin_name (DRT-1231), net [$pin_net getName] routed again"
+        if {[$pin_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$pin_net getWire]
+        }
+    }
     set channel [open $drc_report]
     puts $summary "after   routing violations [regexp -all -line {^\s*violation type:} [read $channel]]"
     close $channel
@@ -309,6 +310,16 @@ if {$timing_misses || $route_violations > 0} {
         error "eco: antenna violations after the incremental route"
     }
     check_placement -verbose
+}
+
+set kept [llength [lmap name $rule_nets { expr {[lsearch -exact [rule_nets] $name] >= 0 ? $name : [continue]} }]]
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
+}
+puts $summary "rule    $kept of [llength $rule_nets] clock nets with the double-spacing rule keep it ($clock_nets clock nets)"
+if {$kept != [llength $rule_nets]} {
+    error "eco: a clock net lost its routing rule"
 }
 
 #----------------------------------------------------------
