@@ -4,7 +4,9 @@
 # openroad -exit flow/eco.tcl, from the project root
 #
 # ECO_SPEF names parasitics of 6_1_finish.odb to repair against, for example
-# sign-off's; the default is the finishing stage's own extraction.
+# sign-off's; the default is the finishing stage's own extraction. With
+# ECO_RESUME=1 the stage routes 6_2_eco.odb, the repaired database that an
+# earlier session left when the router stopped on a pin.
 
 source flow/settings.tcl
 set_thread_count $thread_count
@@ -17,7 +19,12 @@ foreach lib [concat $slow_libs $macro_libs] {
 foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
     read_liberty -corner ff $lib
 }
-read_db [file join $out_dir 6_1_finish.odb]
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+if {$resume} {
+    read_db [file join $out_dir 6_2_eco.odb]
+} else {
+    read_db [file join $out_dir 6_1_finish.odb]
+}
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -67,18 +74,20 @@ if {[file exists $route_drc]} {
     close $channel
 }
 
-set summary [open [file join $out_dir 6_eco_summary.rpt] w]
-puts $summary [timing_line before]
-puts $summary "before  routing violations $route_violations"
+set summary [open [file join $out_dir 6_eco_summary.rpt] [expr {$resume ? "a" : "w"}]]
+if {!$resume} {
+    puts $summary [timing_line before]
+    puts $summary "before  routing violations $route_violations"
+}
 
 # Hold keeps a margin for the chip top, where flat timing reads hold
 # inside a block a few picoseconds worse than the block alone.
 set setup_margin 0
 set hold_margin  12
 
-set timing_misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin
+set timing_misses [expr {!$resume && ([worst_slack -max] < 0 || [worst_slack -min] < $hold_margin)
                          || [sta::max_slew_violation_count] > 0
-                         || [sta::max_capacitance_violation_count] > 0}]
+                         || [sta::max_capacitance_violation_count] > 0)}]
 
 #----------------------------------------------------------
 # repair
@@ -267,7 +276,7 @@ proc rule_nets {} {
 }
 set rule_nets [rule_nets]
 
-if {$timing_misses || $route_violations > 0} {
+if {$timing_misses || $route_violations > 0 || $resume} {
     # Only the cleared nets are routed. The clock nets keep their wires and
     # their double-spacing rule, which the router checks new wires against.
     set cleared 0
@@ -277,28 +286,32 @@ if {$timing_misses || $route_violations > 0} {
         }
     }
     puts $summary "route   $cleared nets to route, [llength $rule_nets] clock nets keep their rule"
-    write_db [file join $out_dir 6_2_eco.odb]
+    if {!$resume} {
+        write_db [file join $out_dir 6_2_eco.odb]
+    }
 
     # On a routed block the router can stop on a pin without an access point
-    # (DRT-1231) of a cell the repair did not touch, once a neighbour's rip-up
-    # reaches that pin's net. The net of that pin then loses its wires too,
-    # and the route starts again.
+    # (DRT-1231) of a cell whose nets were all routed, once a rip-up reaches
+    # that pin's net. A second route in the same session then ends with
+    # hundreds of markers it never works on, so the session clears that
+    # net, keeps the database and exits with 3, and make starts the route
+    # again in a new session.
     set drc_report [file join $out_dir 6_eco_drc.rpt]
-    set attempts 0
-    while 1 {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        incr attempts
-        if {$attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
             error "eco: detailed route stopped: $message"
         }
         set pin_net [[$block findITerm $pin_name] getNet]
-        puts $summary "route   attempt $attempts stopped at $pin_name (DRT-1231), net [$pin_net getName] routed again"
+        puts $summary "route   stopped at $pin_name (DRT-1231), net [$pin_net getName] cleared for the next session"
+        close $summary
         if {[$pin_net getWire] ne "NULL"} {
             odb::dbWire_destroy [$pin_net getWire]
         }
+        write_db [file join $out_dir 6_2_eco.odb]
+        exit 3
     }
     set channel [open $drc_report]
     puts $summary "after   routing violations [regexp -all -line {^\s*violation type:} [read $channel]]"
@@ -312,7 +325,11 @@ if {$timing_misses || $route_violations > 0} {
     check_placement -verbose
 }
 
-set kept [llength [lmap name $rule_nets { expr {[lsearch -exact [rule_nets] $name] >= 0 ? $name : [continue]} }]]
+set final_rule_nets [rule_nets]
+set kept 0
+foreach name $rule_nets {
+    if {[lsearch -exact $final_rule_nets $name] >= 0} { incr kept }
+}
 set clock_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} { incr clock_nets }

@@ -74,8 +74,17 @@ $(BACKEND_DIR)/6_1_finish.odb $(BACKEND_DIR)/6_1_finish.spef &: $(BACKEND_DIR)/f
 	$(call run_backend,6_1_finish,$(BACKEND_RUN) flow/finish.tcl)
 	@cat $(BACKEND_DIR)/6_1_finish_summary.rpt
 
+# A session that stops on a pin without an access point exits with 3 and
+# leaves the repaired database for the next one, up to four sessions.
 $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.def $(BACKEND_DIR)/6_final.v $(BACKEND_DIR)/6_final.spef &: $(BACKEND_DIR)/eco.digest
-	$(call run_backend,6_eco,ECO_SPEF=$(ECO_SPEF) $(BACKEND_RUN) flow/eco.tcl)
+	@echo "backend: 6_eco"
+	@for session in 1 2 3 4; do \
+	    resume=$$([ $$session -gt 1 ] && echo 1 || echo 0); \
+	    $(BACKEND_ENV) ECO_SPEF=$(ECO_SPEF) ECO_RESUME=$$resume $(BACKEND_RUN) flow/eco.tcl \
+	        > $(BACKEND_DIR)/6_eco_$$session.log 2>&1; status=$$?; \
+	    [ $$status -eq 3 ] || break; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -40 $(BACKEND_DIR)/6_eco_$$session.log; exit 1; fi
 	@cat $(BACKEND_DIR)/6_eco_summary.rpt
 
 # Cell layouts come from the kit. The macros have none and stay black
