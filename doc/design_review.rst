@@ -9,7 +9,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it, and every fault found is listed below with its failing case, the
 fix taken into the plan or the port interface, and the test or run that
 covers it. DR-11 to DR-16 come from the review of the changes that removed
-the park register.
+the park register, and DR-19 to DR-25 from the review of the closure and the
+hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +168,63 @@ the park register.
        idle cycle must never be one of the hold cycles.
      - Murphi pipeline model variant ``pipeline_gap_refill``; not run on
        the RTL, which is built with four lanes
+   * - DR-19
+     - The ECO stage took the double-spacing rule off every clock net and
+       routed every signal net again, so signal wires could be laid at
+       minimum spacing beside clock wires routed at double spacing, and
+       no report showed it.
+     - high
+     - Only the nets of new, resized, moved or removed cells lose their
+       wires. The clock nets keep their rule, and the stage fails if one
+       loses it. A pin without an access point (DRT-1231) on an untouched
+       cell clears that pin's net and routes again.
+     - ECO summary and rule count of the release run (runs/runs.rst)
+   * - DR-20
+     - The ECO repair timed a net that a hold buffer had split with the
+       parasitics of its old route from the SPEF. A flop output that
+       reached one buffer still carried 11.7 fF, so a path counted at
+       +12 ps of hold read +2.3 ps once routed.
+     - high
+     - The placement estimate is made ahead of the SPEF, so every net the
+       repair changes is estimated again.
+     - ECO expected and sign-off slacks of the release run
+   * - DR-21
+     - scan_en was held by case analysis in both modes, so the net to
+       7,189 scan flop and clock gate enables was timed only in the flow
+       and never at sign-off.
+     - medium
+     - scan_en is free in shift mode and timed at the 10 ns shift period
+       within its 3000 ps test port budget, with the full hold check. It
+       stays at 0 in func.
+     - Sign-off slack in shift, ``make report-scan-enable``
+   * - DR-22
+     - A level-4 clock tree net carried ten leaf buffers and seven macro
+       feed buffers across 72 um, and its far end read 59.4 ps against
+       the 60 ps bar at TT.
+     - medium
+     - A fed leaf net whose loads exceed 45 ps at SS is split onto a copy
+       of its driver, each register-file clock pin has its own buffer, and
+       feed wires over 50 um get a BUFx12.
+     - ``make check-clocks`` on the release run
+   * - DR-23
+     - The hand-off SDC of each mode sourced the sign-off command's helper
+       from an absolute path, so it did not read in the chip team's timer.
+     - high
+     - Each mode's SDC is written by the timer with the port delays
+       resolved against a reference register pin, and read back on the
+       hand-off netlist, SPEF and kit Liberty alone.
+     - ``make check-handoff``
+   * - DR-24
+     - The LEF abstract carried obstructions on the implant layers from
+       the cell views.
+     - low
+     - They are dropped after the abstract is written, so obstructions
+       lie on M1 to M7 only.
+     - ``make check-handoff``
+   * - DR-25
+     - The seven-metal set-up script read FLOW_HOME before its options, so
+       the hand-off copy stopped outside this machine even with ``-in``.
+     - low
+     - The kit's LEF comes from ``-in`` and falls back to FLOW_HOME only
+       when that is not given.
+     - ``make check-handoff`` (set-up script run alone)

@@ -499,3 +499,180 @@ gave SIGNOFF PASS with 28 checks passed, its record check finding all 16
 figures equal to R09's. ``make signoff SIGNOFF_FLAGS=--release`` in the
 same clone then rebuilt nothing, gave SIGNOFF PASS again, passed every own
 check and failing case, and exited with status 0 after 34 minutes. Lock, frozen, antenna, rebuilt, levels and faults had nothing to judge.
+
+2.12 R11, ECO trials on the R10 and R07 databases
+-------------------------------------------------
+
+R11 is a set of ECO stage trials, each run by hand at eight threads (four
+or five where two ran side by side) on a copy of a finished database: R10's
+6_1_finish.odb and SPEF, and R07's, which still stood from that run. They
+were made to route only the nets that the repair changes, with every clock
+net keeping its double-spacing rule. The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - Trial
+     - Stage as tried
+     - Route
+     - Result
+   * - T1, R10
+     - R10's repair (1,052 hold buffers, 1,059 cells changed), only the
+       3,289 nets of changed cells cleared, rule kept on all 216 rule nets
+     - 0 violations, no DRT-1231
+     - +82.3 ps setup and +15.4 ps hold at SS, +2.3 ps hold at FF after
+       extraction
+   * - T2, R10
+     - as T1 with the rule taken off
+     - passed pin access, stopped there
+     - no DRT-1231
+   * - T3, R10
+     - placement estimate ahead of the SPEF (403 hold buffers for the same
+       12 ps), changed nets cleared, rule kept
+     - DRT-1231 at ``u_slot_xbar.data_read[93]/D`` in the third
+       iteration; a second route in the same session ended at 738 markers
+       that no iteration touched
+     - not routed
+   * - T4, R07
+     - as T3 (7 hold buffers, 2 resized cells)
+     - DRT-1231 at ``u_slot_xbar.data_read[2]/SE``, the pin of R07's own
+       failure, in the first iteration
+     - not routed
+   * - T5, R07
+     - T4's database, ``pin_access`` run over the whole block before the
+       route
+     - the same DRT-1231 at the same pin
+     - not routed
+   * - T6, R07
+     - T4's database in a new session, with the net of
+       ``data_read[2]/SE`` cleared
+     - passed the iteration in which T4 stopped
+     - see below
+
+T1 showed that the reroute of every signal net was not what took the hold
+margin back. Routing only the changed nets still left +2.3 ps at FF, on
+the path that R09 and R10 also ended on::
+
+    u_class_buffer.g_bank[7].u_rf.u_macro/wdata_in[27]   340.94  343.20   2.26 (MET)
+
+The repair had timed that path with the parasitics of the old route. A
+net that the SPEF describes keeps its parasitics when a hold buffer splits
+it, so the flop output, which now reached only the first hold buffer,
+still carried the 11.7 fF of its former route to the register file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - buffer_data[475]/QN
+     - As repaired
+     - As routed (T1)
+   * - Load
+     - 11.66 fF
+     - 4.31 fF
+   * - Delay, slew
+     - 53.5 ps, 72.0 ps
+     - 38.6 ps, 31.2 ps
+   * - Arrival at wdata_in[27]
+     - 366.0 ps
+     - 343.2 ps
+
+The stage now makes the placement estimate ahead of reading the SPEF, so
+the nets that repair changes are estimated again (DR-20). The same 12 ps
+hold margin then took 403 hold buffers instead of 1,052.
+
+The stop on a pin without an access point came back in T3 and T4, each on
+an SDFHx1 flop whose abutting decap had been taken out for the repair and
+replaced by plain fillers, with a new hold buffer four or five sites
+further on. In both cases every net of the flop was still routed, and the
+router stopped once a rip-up of a neighbour reached the pin's net. The
+pin access pass finds no access point for that pin on the repaired
+database even when it runs over the whole block (T5), while the same
+database routes past the stop once that pin's net is cleared and a new
+session routes it (T6). A second route in the session that stopped is no
+remedy, as T3 showed. The stage therefore clears the stopped pin's net,
+keeps the repaired database and exits, and make starts the route again in
+a new session, up to four sessions in all. Why the pass finds no access
+point for that pin on the repaired database was not found.
+
+2.13 Macro clock feeds split, on R10's placement
+------------------------------------------------
+
+The own clock slew check read 59.4 ps at TT in R09 and R10 at
+``macro_clock_buffer3739/A``, 0.6 ps under the 60 ps bar. The pin sits on
+``clknet_4_1__leaf_clk_core_regs``, which the tree builder sized for ten
+leaf buffers before the macro feeds joined it. Seven BUFx4 macro feeds then
+hung on it, and its loads spread from x = 6 um to x = 78 um, with the far
+end reading the worst slews. The register files also drove both their
+clock pins (25 fF each) from one buffer.
+
+The clock tree stage now splits a fed leaf net whose loads exceed 45 ps at
+SS onto a copy of its driver, placed along the line to the far loads at the
+first position that delays no other branch of the nets above by more than
+2 ps. Where none qualifies, the driver one level up is copied too. Each
+register-file clock pin gets its own buffer, and a feed wire longer than
+50 um is driven by a BUFx12. The stage and global routing were run on R10's
+placement at four threads, and the figures below come from the same
+scripts on R10's databases and on the new ones. They are estimates on
+placement and global-route parasitics. The routed figures are those of the
+release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - R10
+     - Split
+   * - Worst tree pin slew at TT, placement estimate
+     - 67.8 ps
+     - 42.4 ps
+   * - Worst tree pin slew at TT, global route estimate
+     - 63.7 ps
+     - 44.5 ps
+   * - Worst tree pin slew at SS, global route estimate
+     - 73.1 ps
+     - 58.6 ps
+   * - Lane 2 route macro feed (73 um wire) at TT, global route
+     - 50.2 ps
+     - 36.8 ps
+   * - clk_core port register spread at SS / FF
+     - 33.0 / 26.3 ps
+     - 32.6 / 26.0 ps
+   * - Macro clock offsets from the register mean
+     - +45 to +100 ps
+     - +37 to +69 ps
+   * - Hold after global-route repair, SS / FF
+     - +24.1 / +7.0 ps
+     - +13.3 / +8.2 ps
+
+A first version that split the net without the 2 ps rule loaded the
+level-3 net above the egress port leaves and delayed those registers by
+8.8 ps, which widened the port register spread to 41.9 ps. The worst tree
+pin at SS is now ``g_lane[0].u_lane.u_gate_check.u_icg/CLK`` (58.6 ps on
+the global route estimate, unchanged from R10), whose net the split does
+not touch. The bar applies at TT.
+
+2.14 Scan enable and hand-off views on R10's layout
+---------------------------------------------------
+
+With scan_en freed in shift mode (DR-21), sign-off's slack, parasitics,
+electrical and corners checks were run on R10's layout and passed (slack
+36 of 36 items). ``make report-scan-enable`` read the net on the same
+layout::
+
+    report_scan_enable: shift ss  loads 7189  nets 458  setup 6142.8 ps  hold 88.0 ps  worst slew 127.9 ps at _51088_/B
+    report_scan_enable: shift ff  loads 7189  nets 458  setup 6460.4 ps  hold 37.5 ps  worst slew 93.6 ps at load_slew537/A
+
+The hand-off SDCs of R10's layout, written by the timer with the port
+delays resolved, read on the hand-off netlist, SPEF and kit Liberty alone
+without a message. Their worst func slacks equal sign-off's (setup
++76.489 ps at SS, hold +10.373 ps at SS and +2.800 ps at FF). The func
+setup slack at FF reads 0.67 ps lower, because the SDC keeps the reference
+register chosen at SS. The shift SDC of R10 still held scan_en at 1, and
+the kit's clock gate views then pass no rising edge to the registers behind
+the 95 gates, so its hold figures read higher than sign-off's; with scan_en
+free they equal sign-off's (+10.373 ps at SS, +2.800 ps at FF). The set-up
+script failed the check when run alone (it read FLOW_HOME before its
+options, DR-25), and passes since 2f1c1a3.
