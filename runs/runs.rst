@@ -547,8 +547,8 @@ net keeping its double-spacing rule. The results are listed below.
    * - T6, R07
      - T4's database in a new session, with the net of
        ``data_read[2]/SE`` cleared
-     - passed the iteration in which T4 stopped
-     - see below
+     - 0 violations
+     - routed
 
 T1 showed that the reroute of every signal net was not what took the hold
 margin back. Routing only the changed nets still left +2.3 ps at FF, on
@@ -589,7 +589,7 @@ further on. In both cases every net of the flop was still routed, and the
 router stopped once a rip-up of a neighbour reached the pin's net. The
 pin access pass finds no access point for that pin on the repaired
 database even when it runs over the whole block (T5), while the same
-database routes past the stop once that pin's net is cleared and a new
+database routes to 0 violations once that pin's net is cleared and a new
 session routes it (T6). A second route in the session that stopped is no
 remedy, as T3 showed. The stage therefore clears the stopped pin's net,
 keeps the repaired database and exits, and make starts the route again in
