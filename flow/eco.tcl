@@ -85,9 +85,9 @@ if {!$resume} {
 set setup_margin 0
 set hold_margin  12
 
-set timing_misses [expr {!$resume && ([worst_slack -max] < 0 || [worst_slack -min] < $hold_margin)
-                         || [sta::max_slew_violation_count] > 0
-                         || [sta::max_capacitance_violation_count] > 0)}]
+set timing_misses [expr {!$resume && ([worst_slack -max] < 0 || [worst_slack -min] < $hold_margin
+                                       || [sta::max_slew_violation_count] > 0
+                                       || [sta::max_capacitance_violation_count] > 0)}]
 
 #----------------------------------------------------------
 # repair
