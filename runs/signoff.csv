@@ -1,15 +1,15 @@
 name,figure,value
 lumajang_hte,bench_throughput_gbps,544
-lumajang_hte,cell_area_um2,6431.82
+lumajang_hte,cell_area_um2,6404.66
 lumajang_hte,core_area_um2,27556.6
 lumajang_hte,die_area_um2,29341.2
 lumajang_hte,excepted_endpoints,2188
-lumajang_hte,exceptions,8
-lumajang_hte,hold_slack_ns,0.0028
+lumajang_hte,exceptions,7
+lumajang_hte,hold_slack_ns,0.005385
 lumajang_hte,max_delays_ns,3.941
 lumajang_hte,period_ns,0.941
-lumajang_hte,power_mw,132.712
-lumajang_hte,setup_slack_ns,0.076489
+lumajang_hte,power_mw,132.757
+lumajang_hte,setup_slack_ns,0.085859
 lumajang_hte,synth_cells,32931
-lumajang_hte,timed_endpoints,32452
-lumajang_hte,wire_length_um,354107
+lumajang_hte,timed_endpoints,39655
+lumajang_hte,wire_length_um,352662
