@@ -13,13 +13,15 @@ runs on clk_core (941 ps) and clk_cfg (1,882 ps) from one source. What is
 seen at its ports is specified in the Lumajang-HTE port interface, and how
 it is built in the Lumajang-HTE design plan.
 
-Every measured figure in these notes comes from run R10, a clean build of
-commit de261cf that gives SIGNOFF PASS. The outline, pins, straps, scan
-chains, instance counts and clock insertion delays are written by ``make
-integration-report`` to build/handoff/integration.rpt, so they can be read
-again on any later build. The other figures come from the sign-off command
-or from the project's own checks, which are named where the figures
-appear.
+Every measured figure in these notes comes from run R12, the release build
+of commit a604b81. R12 is a clean clone of commit 03ab138 built through the
+finishing stage and then moved to commit a604b81, which changed only the
+ECO stage, before the ECO stage ran. R12 gives SIGNOFF PASS. The outline,
+pins, straps, scan chains, instance counts and clock insertion delays are
+written by ``make integration-report`` to build/handoff/integration.rpt, so
+they can be read again on any later build. The other figures come from the
+sign-off command or from the project's own checks, which are named where
+the figures appear.
 
 2 Placement
 ===========
@@ -28,7 +30,7 @@ appear.
 -----------
 
 The block is a rectangle of 1.5:1 with its long sides running north to
-south. Its outline in run R10 is given below, with the origin at the lower
+south. Its outline in run R12 is given below, with the origin at the lower
 left corner of the die.
 
 =======  ===================  ================  ==========
@@ -55,15 +57,16 @@ block.
 2.3 Keep-outs
 -------------
 
-The LEF abstract covers the block with obstructions on M1 to M7 and on the
-threshold voltage implant layers, so chip wires cannot cross it and reach
-it only at its pins. The technology has no layer above M7, and none of the
-40 layers in the GDS of run R10 lies above M7 (check-gds). The database
-holds no placement blockage and no instance halo.
+The LEF abstract covers the block with obstructions on M1 to M7, so chip
+wires cannot cross it and reach it only at its pins. The implant layers of
+the cell views are left out of the obstructions, so the chip sees no
+implant shape of the block. The technology has no layer above M7, and none
+of the 40 layers in the GDS of run R12 lies above M7 (check-gds). The
+database holds no placement blockage and no instance halo.
 
 Inside the block every macro keeps a pin channel on its west side and a
 halo above and below, free of rows and cells. These keep-outs are part of
-the GDS and need nothing from the chip. The clearances measured in run R10
+the GDS and need nothing from the chip. The clearances measured in run R12
 are given below.
 
 =====================  ==========  ===============
@@ -82,7 +85,7 @@ The block has 1,254 signal pins, 1,096 on the west edge and 158 on the
 north edge, and none on the east or south edge. Each pin is a rectangle
 reaching 0.2 um in from the die edge, 0.024 um wide on M4 and M5 and
 0.032 um wide on M6 and M7, centred on a routing track of its layer. The
-pins of run R10 are counted by edge and layer below.
+pins of run R12 are counted by edge and layer below.
 
 =======  ==============  ==============  ==========================
 Edge     First layer     Second layer    Span along the edge (um)
@@ -98,7 +101,7 @@ The west pins carry the port controller interface in its order, from north
 to south, with every bus in ascending bit order. Their layer alternates
 between M4 and M6, starting with M4 at position 1, and the mean step is
 0.188 um. The groups are listed below with the centre of their first and
-last pin in run R10.
+last pin in run R12.
 
 ==========  ==============  ======  ==========  ==========
 Position    Port            Layer   First y     Last y
@@ -123,7 +126,7 @@ Position    Port            Layer   First y     Last y
 The north pins run from west to east in the order below, alternating
 between M5 and M7 from M5 at scan_in[0]. Their order is set by the
 floorplan and is not part of the port interface. The centre of the first
-and last pin of each group in run R10 is given.
+and last pin of each group in run R12 is given.
 
 ==============  ======  ==========  ==========
 Port            Layer   First x     Last x
@@ -166,10 +169,10 @@ scan_out        M5, M7  76.572      83.920
 The block has one VDD and one VSS pin, both on M7. Their shapes are the
 block's M7 straps, which run north to south over the height of the die,
 together with a stub 32 nm deep at each die edge that a strap reaches (29 shapes
-on VDD and 36 on VSS in run R10). The chip grid has no layer above M7, so
+on VDD and 36 on VSS in run R12). The chip grid has no layer above M7, so
 it joins the straps end on at the north and south die edges, continuing
 each strap at the same x position and at least the same width. The straps
-of run R10 are given below, with x counted from the west die edge in R0.
+of run R12 are given below, with x counted from the west die edge in R0.
 
 =====  ======  ==========  ==================  ==========  ==========  ==========
 Net    Straps  Width (um)  First centre (um)   Pitch (um)  Reach S     Reach N
@@ -188,7 +191,7 @@ edge, so the chip can join them at the south edge only.
 Inside the block the grid runs from M1 and M2 followpins through M5 and M6
 straps to the M7 straps, as the Lumajang-HTE design plan, section 8,
 describes. The straps take 14.17% of the M7 tracks and 9.33% of the M6
-tracks against the specification's 20% and 10% (check-straps, R10).
+tracks against the specification's 20% and 10% (check-straps, R12).
 
 4.2 IR drop
 -----------
@@ -196,20 +199,20 @@ tracks against the specification's 20% and 10% (check-straps, R10).
 The block was signed off with a static IR drop within 3% of the supply on
 each rail, which is the block's share of the chip's budget. Drops of the
 two levels add, so the chip must hold the drop of its own grid within the
-rest of its budget. The sign-off results of run R10 are given below.
+rest of its budget. The sign-off results of run R12 are given below.
 
 =====  =======  ================  =======================================
 Rail   Limit    Drop              Worst point
 =====  =======  ================  =======================================
-VDD    3%       2.10% (14.7 mV)   register file of class-buffer bank 5
-VSS    3%       1.42% (9.91 mV)   repair buffer place2260 at (39.8, 65.3)
+VDD    3%       2.10% (14.7 mV)   register file of class-buffer bank 1
+VSS    3%       1.38% (9.66 mV)   register file of class-buffer bank 3
 =====  =======  ================  =======================================
 
 The analysis is static, at 0.7 V, with the power of the sustained workload
-at TT (132.7 mW, of which 108.3 mW in the macros). Macro power comes from
-the FakeRAM views and from the specification's estimates (0.9 mW per
-256x32, 1.5 mW per 256x64 and 1.2 mW per register file), so both drops are
-estimates. The analysis holds every M7 pin shape at the ideal supply.
+at TT in run R12 (132.8 mW, of which 108.3 mW in the macros). Macro power
+comes from the FakeRAM views and from the specification's estimates (0.9 mW
+per 256x32, 1.5 mW per 256x64 and 1.2 mW per register file), so both drops
+are estimates. The analysis holds every M7 pin shape at the ideal supply.
 Because the pin shapes cover each strap over its length, the drop along the
 block's M7 straps, from the die edge where the chip joins them, is not in
 the block's figure, and the chip's analysis must include it.
@@ -243,7 +246,7 @@ asserted.
 -------------------
 
 The insertion delay from each clock pin to the clock pins of the block's
-registers and macros in run R10 is given below. It is read on the final
+registers and macros in run R12 is given below. It is read on the final
 layout with its extracted parasitics, one corner per session, and each
 pin's arrival is the midpoint of its early and late arrival under the 5%
 derate of the constraints. The registers are every flop and the scan
@@ -253,22 +256,22 @@ macros.
 ======  ========  =========  =====  =========  ========  ========
 Corner  Clock     Sinks      Pins   Mean (ps)  Min (ps)  Max (ps)
 ======  ========  =========  =====  =========  ========  ========
-SS      clk_core  registers  6,847  360.8      338.7     403.8
-SS      clk_core  macros     28     427.7      405.6     449.4
-SS      clk_cfg   registers  238    344.3      312.0     347.4
-TT      clk_core  registers  6,847  271.0      254.4     302.1
-TT      clk_core  macros     28     321.1      303.0     339.0
-TT      clk_cfg   registers  238    256.2      231.9     259.2
-FF      clk_core  registers  6,847  219.5      205.9     244.1
-FF      clk_core  macros     28     260.0      244.2     276.1
-FF      clk_cfg   registers  238    203.9      184.2     206.8
+SS      clk_core  registers  6,847  350.9      331.1     393.3
+SS      clk_core  macros     28     400.4      384.2     418.4
+SS      clk_cfg   registers  238    343.4      311.4     346.7
+TT      clk_core  registers  6,847  263.8      249.0     293.9
+TT      clk_core  macros     28     301.5      287.8     314.6
+TT      clk_cfg   registers  238    255.6      231.6     258.3
+FF      clk_core  registers  6,847  213.9      201.8     237.5
+FF      clk_core  macros     28     244.8      232.4     255.5
+FF      clk_cfg   registers  238    203.4      184.1     206.0
 ======  ========  =========  =====  =========  ========  ========
 
 For balancing, the chip should take the register mean of each clock at
 each corner as the block's insertion delay, because every port budget
 counts from the register nearest that mean (section 7). The clk_cfg tree is
 delayed at its root so that its register mean stays within 30 ps of that of
-clk_core at SS (-16.3 ps in run R10, check-clocks).
+clk_core at SS (-7.3 ps in run R12, check-clocks).
 
 6 Resets
 ========
@@ -375,8 +378,8 @@ rst_core_n, rst_cfg_n                    none      in      3,000 from the
 =======================================  ========  ======  ===============
 
 Every port is registered at the pins (Lumajang-HTE design plan, section
-12.2). The sign-off command gives a worst setup slack of +76.5 ps in run
-R10 (functional mode, SS) and a worst hold slack of +2.8 ps (FF, both
+12.2). The sign-off command gives a worst setup slack of +85.9 ps in run
+R12 (functional mode, SS) and a worst hold slack of +5.4 ps (FF, both
 modes).
 
 8 Scan
@@ -386,7 +389,7 @@ modes).
 ----------
 
 The block holds 16 scan chains, chain k running from scan_in[k] to
-scan_out[k]. The chains of run R10 are given below.
+scan_out[k]. The chains of run R12 are given below.
 
 ========  ======  ==================================================
 Chains    Flops   Content in shift order
@@ -426,11 +429,12 @@ test_mode   0           1       each synchronized reset follows its pin
 
 scan_en is not an at-speed signal. It changes only between shift and
 capture at the 10 ns tester period, and the flow repairs its paths with ten
-clk_core cycles. From release 1.0 the hand-off shift constraints time
-scan_en as an input at the 10 ns shift period (3,000 ps maximum and 0 ps
-minimum input delay) and hold it at 0 in the functional mode, with
-test_mode held at 1 in shift. Run R10 was signed off with scan_en held at 1
-by case analysis in shift instead.
+clk_core cycles. The shift constraints of release 1.0 leave scan_en free
+and time it as an input at the 10 ns shift period (3,000 ps maximum and
+0 ps minimum input delay), with test_mode held at 1. The functional
+constraints hold both inputs at 0. In run R12 the worst slack of the
+scan_en paths in shift is +6,150.8 ps for setup at SS and +29.6 ps for
+hold at FF (report-scan-enable).
 
 9 Hand-off views
 ================
@@ -439,7 +443,7 @@ by case analysis in shift instead.
 ---------
 
 ``make handoff`` writes the views below to build/handoff/, together with
-manifest.txt, which holds the SHA-256 sum of each. The views of run R10
+manifest.txt, which holds the SHA-256 sum of each. The views of run R12
 were written from its final layout.
 
 ==============  ===============================  ==============================
@@ -472,10 +476,9 @@ Set-up script   setup_tech.tcl                   derives that LEF from the
                                                  for reuse at the chip top
 ==============  ===============================  ==============================
 
-The constraint views of run R10 were still copies of the project's
-constraints, which find the reference register of each port delay through
-the sign-off command's SDC helper. From release 1.0 they are written with
-the port delays resolved against the final layout.
+The constraint views are written by the timer from the final layout. Each
+port delay is resolved to the clock pin of its reference register, so the
+views read on the hand-off netlist alone.
 
 ``make integration-report`` writes build/handoff/integration.rpt from the
 final layout and its parasitics. It holds every figure of these notes that
@@ -484,7 +487,58 @@ of the Lumajang-HTE design plan, section 12.3. It reads what the build
 holds, builds nothing, and stops with an error when an input is missing or
 cannot be read.
 
-9.2 Estimates and limits
+9.2 View checks
+---------------
+
+``make check-handoff`` checks the views of section 9.1 against the final
+layout and the Lumajang-HTE port interface, and writes its findings to
+build/handoff/check_handoff.rpt. It runs as part of ``make signoff`` and
+fails on any miss. Its parts are listed below.
+
+=================  ==========================================================
+Part               Check
+=================  ==========================================================
+LEF pins           every port of the interface has exactly one pin, on the
+                   edge and the layers that the interface gives, and the
+                   west pins follow its order with alternating layers
+Supply pins        every VDD and VSS pin shape lies on M7 and on an M7 strap
+                   of the final layout
+Obstructions       on the routing layers M1 to M7 only
+Liberty at SS      the setup, hold and clock-to-output arcs of in_data,
+                   in_ready, out_data, crd_return_req, cfg_wdata and
+                   cfg_rdata fit the port budgets of the functional
+                   constraints at their worst bit
+Constraints        each SDC refers to nothing on the build machine and is
+                   read by the timer on the hand-off netlist and parasitics
+                   at SS and FF without a message, and the worst setup and
+                   hold slack of each read is reported
+Set-up script      the hand-off copy of setup_tech.tcl, run alone by tclsh
+                   in an empty folder on a copy of the kit LEF, derives a
+                   LEF equal to the seven-metal LEF of the build and of
+                   the hand-off
+=================  ==========================================================
+
+In run R12 every part passes. The LEF holds 1,254 signal pins as the
+interface places them, the 29 VDD and 36 VSS pin shapes lie on all 12 VDD
+and 13 VSS straps, and the worst Liberty margin at SS is +54.2 ps (hold of
+in_data[419]). The worst slacks of the constraint views on the hand-off
+netlist are given below in ps, beside those of the sign-off command.
+
+======  ======  ==========  ==========  ==========  ==========
+Mode    Corner  View setup  Sign-off    View hold   Sign-off
+                            setup                   hold
+======  ======  ==========  ==========  ==========  ==========
+func    SS      +85.859     +85.859     +19.632     +19.632
+func    FF      +351.751    +351.790    +5.385      +5.385
+shift   SS      +2,358.582  +2,358.582  +19.632     +19.632
+shift   FF      +2,594.255  +2,594.255  +5.385      +5.385
+======  ======  ==========  ==========  ==========  ==========
+
+The slacks are equal except the functional setup slack at FF, which is
+0.039 ps lower in the view because the constraint views keep at every corner the
+reference registers chosen at SS.
+
+9.3 Estimates and limits
 ------------------------
 
 The following figures rest on models or samples and are estimates.
@@ -494,7 +548,7 @@ The following figures rest on models or samples and are estimates.
   give them twice the cell derate (10%).
 * The power and the static IR drop, which rest on the macro power.
 * DRC, which the sign-off command ran on 59 of the die's 294 windows in
-  run R10 with no judged marker. The 23,286 markers of 16 rules that stock
+  run R12 with no judged marker. The 23,504 markers of 17 rules that stock
   ASAP7 blocks also break were not judged.
 * LVS, which on ASAP7 traces metal to the cells' pins only, with the macros
   as black boxes.
