@@ -126,6 +126,26 @@ scripts and not the frozen design.
      - 0
      - 0
      - 41,168 cells, 55.92% (sign-off placement)
+   * - R11
+     - 7784b98 (flow 03ab138 to d3d2bf6)
+     - ECO trials on R10's and R07's databases
+     - +82.3 (T1, extracted)
+     - included
+     - 0
+     - +15.4 / +2.3 (T1, extracted)
+     - n/a
+     - 0 (T1, T6)
+     - as R10
+   * - R12
+     - 7784b98 (flow a604b81)
+     - clean make signoff to the finishing stage, ECO and sign-off
+     - +53.4 (global route), +85.9 (sign-off +85.86)
+     - included
+     - 0
+     - +19.6 / +5.4 (sign-off)
+     - 0
+     - 0
+     - 40,859 cells, 55.82% (sign-off placement)
 
 R05 ran the clock-tree and routing scripts as they stood shortly before
 commit d258eea, which changed flow/cts.tcl again, so its figures are not
@@ -676,3 +696,123 @@ the 95 gates, so its hold figures read higher than sign-off's; with scan_en
 free they equal sign-off's (+10.373 ps at SS, +2.800 ps at FF). The set-up
 script failed the check when run alone (it read FLOW_HOME before its
 options, DR-25), and passes since 2f1c1a3.
+
+2.15 R12, release build and sign-off
+------------------------------------
+
+R12 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone
+of commit 03ab138 in the project's workspace, so that the lock check ran.
+It built synthesis, floorplan, grid, placement, the clock tree, global
+route, detailed route and the finishing stage in 63 minutes, and its ECO
+stage then stopped before repair on an unbalanced parenthesis of that
+commit::
+
+    Error: eco.tcl, 90 unbalanced close paren
+
+The clone was moved to commit a604b81, which changes only flow/eco.tcl and
+mk/backend.mk, and ``make signoff`` rebuilt from the ECO stage on, since
+the content digests of every earlier stage were unchanged. That part took
+69 minutes. No clone of a604b81 was built from synthesis.
+
+The clock tree split two fed leaf nets, as on R10's placement::
+
+    cts: clknet_4_15__leaf_clk_core_regs split, 9 of 21 loads onto clkbuf_4_15__f_clk_core_regs_far beside its driver at 0.0 of the way, worst load slew at ss 37.4 ps, was 51.2 ps, other branches +1.6 ps
+    cts: clknet_4_1__leaf_clk_core_regs split, 6 of 17 loads onto clkbuf_4_1__f_clk_core_regs_far on a copy of clkbuf_3_0_0_clk_core_regs at 0.6 of the way, worst load slew at ss 36.4 ps, was 76.5 ps, other branches +1.8 ps
+
+The ECO stage summary::
+
+    before   ss setup    84.5 hold     0.6  ff setup   355.2 hold    -0.6  slew 0  cap 0
+    repair  cells changed 977  nets cleared 3025  spacers restored 62595 of 64081  fillers 3511
+    expect   ss setup    84.5 hold    17.0  ff setup   355.2 hold     6.2  slew 0  cap 0
+    route   4010 nets to route, 216 clock nets keep their rule
+    after   routing violations 0
+    rule    216 of 216 clock nets with the double-spacing rule keep it (1267 clock nets)
+    after    ss setup    85.9 hold    16.8  ff setup   355.5 hold     5.4  slew 0  cap 0
+
+The route did not stop on a pin, took 19 minutes and left 0 violations.
+The hold repair reached its 12 ps margin with 81 hold buffers, and
+legalizing them took about 6 ps of it at FF, which the expected line
+shows before routing. The routed result is within 0.8 ps of that line.
+
+The sign-off command gave SIGNOFF PASS with 28 checks passed and lock and
+goals run, and wrote its figures to runs/signoff.csv. Every own check and
+failing case passed. The figures before and after the closure work are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - R10
+     - R12
+   * - Setup at SS, sign-off
+     - +76.5 ps
+     - +85.9 ps
+   * - Hold at SS / FF, sign-off
+     - +10.4 / +2.8 ps
+     - +19.6 / +5.4 ps
+   * - ECO cells changed, nets routed
+     - 1,059, every signal net (16,054 after 25,622 cleared)
+     - 977, 4,010
+   * - Clock nets keeping the double-spacing rule
+     - none (taken off)
+     - 216 of 216
+   * - Worst clock tree pin slew at TT, check-clocks
+     - 59.4 ps
+     - 42.6 ps
+   * - Worst clock tree pin slew at SS, check-clocks
+     - 67.5 ps
+     - 49.1 ps
+   * - clk_core port register spread at SS, func
+     - 34.3 ps
+     - 37.4 ps
+   * - Clock balance, clk_cfg to clk_core at SS
+     - -16.3 ps
+     - -7.3 ps
+   * - Register clock pin slew at TT, sign-off
+     - 25.6 ps
+     - 20.7 ps
+   * - Static drop VDD / VSS, sign-off
+     - 2.10 / 1.42%
+     - 2.10 / 1.38%
+   * - Power at TT
+     - 132.7 mW
+     - 132.8 mW
+   * - Timed endpoints, exceptions
+     - 32,452, 8
+     - 39,655, 7
+   * - Placed cells, utilization
+     - 41,168, 55.92%
+     - 40,859, 55.82%
+
+The timed endpoints grew because scan_en is now timed in shift mode, where
+the command also counts every scan flop as a port register (42.4 ps of
+spread against the 500 ps shift window). ``make report-scan-enable``::
+
+    report_scan_enable: shift ss  loads 7189  nets 458  setup 6150.8 ps  hold 78.3 ps  worst slew 129.8 ps at _51088_/B
+    report_scan_enable: shift tt  loads 7189  nets 458  setup 6356.5 ps  hold 45.7 ps  worst slew 98.9 ps at load_slew537/A
+    report_scan_enable: shift ff  loads 7189  nets 458  setup 6464.9 ps  hold 29.6 ps  worst slew 102.9 ps at load_slew537/A
+
+``make handoff`` wrote the views, and ``make check-handoff`` passed on
+them::
+
+    check_handoff PASS: 1254 pins, supply pins, obstructions, 2 SDC, Liberty at SS and the technology set-up
+    check_handoff PASS: func ss read without a message, worst setup 85.859 ps, hold 19.632 ps
+    check_handoff PASS: func ff read without a message, worst setup 351.751 ps, hold 5.385 ps
+    check_handoff PASS: shift ss read without a message, worst setup 2358.582 ps, hold 19.632 ps
+    check_handoff PASS: shift ff read without a message, worst setup 2594.255 ps, hold 5.385 ps
+
+Each equals sign-off's figure except the func setup slack at FF, which
+sign-off gives as +351.790 ps, because the hand-off SDC keeps the reference
+register chosen at SS. The check reports the slacks and does not compare
+them with sign-off's; the comparison here was made by reading both. The
+LEF holds 548 pins each on M4 and M6 on the west edge and 79 each on M5
+and M7 on the north edge, as the port interface gives, its 29 VDD and 36
+VSS pin shapes lie on all 12 and 13 M7 straps, and its obstructions lie on
+M1 to M7 only. The Liberty arcs at SS leave margins of 54.2 ps (in_data
+hold) and more against the port budgets, and the set-up script run alone
+on the kit's LEF wrote the build's technology LEF exactly. Lock, goals
+(die 29,341.2 um2 against 29,341.3 um2) and the CI run of d3d2bf6 (13
+minutes, clean clone) passed. What was not run: a build of a604b81 from
+synthesis, and the DRC deck outside the command's 59 sampled windows.
