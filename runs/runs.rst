@@ -816,3 +816,17 @@ on the kit's LEF wrote the build's technology LEF exactly. Lock, goals
 (die 29,341.2 um2 against 29,341.3 um2) and the CI run of d3d2bf6 (13
 minutes, clean clone) passed. What was not run: a build of a604b81 from
 synthesis, and the DRC deck outside the command's 59 sampled windows.
+
+2.16 R12 release run
+--------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on R12's build rebuilt
+nothing, and the sign-off command compared its figures with R12's record::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lumajang_hte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check and failing case passed again, with the same figures as
+in section 2.15, and make exited with status 0 after 37 minutes. The CI
+entry point (.ci/run) passed on a clean clone of commit dc3eca1 in 10
+minutes.

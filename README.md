@@ -35,7 +35,8 @@ which changes only flow/eco.tcl and mk/backend.mk. `make signoff` then
 rebuilt from the ECO stage on, since no input of an earlier stage had
 changed. No clone of a604b81 was built from synthesis in this session.
 The release run, `make signoff SIGNOFF_FLAGS=--release` on the same build,
-is recorded in runs/runs.rst (section 2.15).
+gave SIGNOFF PASS with all 16 recorded figures matched, passed every own
+check and exited with status 0 (runs/runs.rst, sections 2.15 and 2.16).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,7 +59,7 @@ is recorded in runs/runs.rst (section 2.15).
 | Routing and DRC | no violation | 0 router violations, 0 judged DRC markers on 59 of 294 windows | sign-off |
 | No shape above M7 | none | 40 layers, none above M7 | check-gds |
 | Scan | 16 chains flush | 16 chains of 442 to 443 flops flush | check-scan on the final netlist |
-| Hand-off views | read as delivered | see runs/runs.rst, section 2.15 | check-handoff |
+| Hand-off views | read as delivered | 1,254 pins as the interface gives, SDCs read with no message, slacks equal sign-off's | check-handoff |
 
 The worst paths of R12 are listed below.
 
@@ -91,7 +92,7 @@ views, which have a typical corner only, so those figures are estimates.
 
 | Version | Commit | Sign-off run |
 |---|---|---|
-| 1.0 | RELEASE_COMMIT (tag v1.0) | R12, SIGNOFF PASS with `--record`; release run in runs/runs.rst, section 2.15 |
+| 1.0 | tag v1.0 | R12: SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) |
 
 The release commit changes no input of the build after a604b81, which R12
 built. It adds R12's record (runs/signoff.csv), its routed picture and the
