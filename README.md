@@ -92,7 +92,7 @@ views, which have a typical corner only, so those figures are estimates.
 
 | Version | Commit | Sign-off run |
 |---|---|---|
-| 1.0 | tag v1.0 | R12: SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) |
+| 1.0 | 59a0346 (tag v1.0) | R12: SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) |
 
 The release commit changes no input of the build after a604b81, which R12
 built. It adds R12's record (runs/signoff.csv), its routed picture and the
