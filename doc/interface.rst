@@ -579,8 +579,8 @@ One credit is one flit. Credits are granted on in_credit_req and
 in_credit_rsp, one credit for each cycle in which the signal is high, and
 only while the enable bit is set. When the enable bit is set, eight credits
 of each class are granted. After that one credit is granted for every flit
-read out of its half for egress, for every aborted flit and for every
-dropped run that returns one (section 9.1). Credits that fall due in the
+read out of its half for egress, and for every aborted flit and dropped
+run that returns one (section 9.1). Credits that fall due in the
 same cycle are queued and granted one per cycle for each class, and none is
 lost. A flit dropped because its half is full returns no credit.
 
@@ -626,21 +626,67 @@ Micro-Architectural Models of Communication Fabrics", section
 
 The engine expects the indices 0, 1, 2 and 3 in turn. A sector whose index
 is not the expected one, or a sector 1 to 3 whose class bit differs from
-that of sector 0, is a framing error.
+that of sector 0, is a framing error. The rule below is that of release
+1.1, and it returns exactly one credit for each flit that the port
+controller sent when one index or one class bit of the stream is wrong.
 
 * If a flit is in progress, it is aborted. Its stored sectors are
-  discarded, one credit of its class is returned, and a header that it
-  shares with the previous flit of its class resolves invalid.
+  discarded, and a header that it shares with the previous flit of its
+  class resolves invalid.
 * The offending sector is then handled as the start of a flit. If its index
   is 0 it starts a new flit, and otherwise it is dropped together with
-  every sector that follows up to the next index 0.
-* A dropped run that ends with an index 3 sector returns one credit of that
-  sector's class, unless the run began by aborting a flit, whose credit has
-  then already been returned.
+  every sector that follows up to the next index 0. Such sectors form a
+  dropped run.
+
+The credits of an aborted flit and of a dropped run are given in the table
+below. A flit that starts with an index 0 which aborted a flit is a
+restarted flit, unless the flit that it aborted was itself restarted.
+
+=============================================  ==============================================
+Event                                          Credit
+=============================================  ==============================================
+Abort of a restarted flit                      none, and none for the run that follows
+Abort at sector 1 by a sector that carries     none at the abort. The run that follows
+index 1 and the other class bit                returns the credit.
+Abort of a flit dropped because its half       none
+is full, in any other case
+Any other abort                                one credit of the flit's class
+Dropped run                                    one credit of the class of its first index 3
+                                               sector, unless the run began by an abort
+                                               that returned a credit or by the abort of a
+                                               restarted flit. A run returns at most one
+                                               credit.
+=============================================  ==============================================
+
+The restarted flit stands for an index 0 that was sent as index 1, 2 or
+3. If it is aborted, its sectors belong to the flit that it aborted, whose
+credit has been returned. If it completes, it is a flit of its own, and
+the flit that it aborted was one that the port controller cut short. The
+index rule then recovers at the next index 0, which counting sector
+positions from reset would not do after a lost or added sector. A class
+bit that differs at sector 1 cannot tell whether sector 0 or sector 1 is
+wrong, so the credit waits for the index 3 sector, which carries the class
+that was sent in either case.
 
 Every aborted and every dropped sector is counted in DROP_FRAMING. A sector
 with index 0 while no flit is in progress is always a valid start, and a
 sector after a complete flit aborts nothing.
+
+Release 1.0 differs in three cases, each of which returns a credit of the
+wrong count or class:
+
+=========================================  ===========================  ===================
+Input                                      Release 1.0                  Release 1.1
+=========================================  ===========================  ===================
+Sector 1, 2 or 3 with index 0              two credits, since the       one credit
+                                           restarted flit's abort
+                                           returns one as well
+Sector 0 with index 3                      two credits, since each      one credit
+                                           dropped index 3 returns one
+Sector 0 with the other class bit          one credit of the wrong      one credit of the
+                                           class, or none if that       sent class
+                                           class's half is full
+=========================================  ===========================  ===================
 
 9.2 Full half
 -------------
