@@ -652,10 +652,11 @@ Abort of a flit dropped because its half       none
 is full, in any other case
 Any other abort                                one credit of the flit's class
 Dropped run                                    one credit of the class of its first index 3
-                                               sector, unless the run began by an abort
-                                               that returned a credit or by the abort of a
-                                               restarted flit. A run returns at most one
-                                               credit.
+                                               sector, unless the run began by an abort. A
+                                               run that began by the abort at sector 1 by
+                                               a class change returns its credit, unless
+                                               the aborted flit was restarted. A run
+                                               returns at most one credit.
 =============================================  ==============================================
 
 The restarted flit stands for an index 0 that was sent as index 1, 2 or
@@ -687,6 +688,48 @@ Sector 0 with the other class bit          one credit of the wrong      one cred
                                            class, or none if that       sent class
                                            class's half is full
 =========================================  ===========================  ===================
+
+Two faults can have an explanation with one fault of another kind, since
+a sector 3 read as index 0 looks like two flits cut short, so no rule
+returns exact credits for every pair. The rule never returns more than one
+credit too many or too few for two faults, as the table below shows. It
+sums every pair of faults in one flit or in two neighbouring flits of a
+stream of three flits of any classes, followed by a well-formed flit,
+where a fault is a wrong index, a flipped class bit or a flit cut short
+(eco/framing_faults.py, which also shows that release 1.0 is wrong for 120
+single faults).
+
+======================================  ============================  ======
+Faults                                  Credits                       Cases
+======================================  ============================  ======
+Two in one flit, with an index 0 in a   one extra credit              312
+dropped run (sector 0 read as 3 and
+sector 1 read as 0)
+Two in one flit that leave no index 3   one credit lost               432
+and no paid abort (sectors 0 and 3
+read as 1)
+Two in one flit with a wrong class at   one credit of the wrong       240
+the abort (sector 0's class flipped     class
+and sector 1 read as 0)
+Two in neighbouring flits, also a flit  one credit lost, never an     1,528
+cut short and a fault in the next       extra one
+(both sector 0 indices wrong, so one
+run covers two flits)
+A flit cut after three sectors and a    the flit is stored with the   8
+next sector 0 read as 3                 next flit's sector 0 and
+                                        fails its CRC check
+======================================  ============================  ======
+
+No stored flit is ever overwritten or changed. A flit made of sectors of
+two flits leaves with its CRC error flags (section 4.4). Every case raises
+DROP_FRAMING. An extra credit lets the port controller hold more than eight
+credits of a class while the port is idle, and a flit sent on it into a
+full half is dropped and counted in DROP_FULL. A lost credit leaves the
+controller with fewer than eight and lowers that class's throughput.
+Software that sees DROP_FRAMING rise compares the controller's credit
+count with eight at the next idle time and, if they differ, resets the
+port (section 3.2), which starts both ends again at eight credits of each
+class.
 
 9.2 Full half
 -------------
