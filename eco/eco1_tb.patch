@@ -74,7 +74,7 @@
  
      bit           pending_valid[2];
      expected_flit pending_flit[2];
-@@ -413,42 +414,54 @@
+@@ -413,42 +414,56 @@
        pending_valid[c] = 0;
      endfunction
  
@@ -103,24 +103,26 @@
  
 -    function void abort_flit(longint t);
 +    // Returns whether the dropped run that may follow can still credit.
-+    // A class bit that differs at sector 1 with index 1 leaves the credit
-+    // to that run, because either sector 0 or sector 1 may be the wrong one.
++    // Only a class bit that differs at sector 1 with index 1 leaves the
++    // credit to that run, because either sector 0 or sector 1 may be the
++    // wrong one. The run after the abort of a full half drop returns none,
++    // although the abort did not return one either.
 +    function bit abort_flit(bit [1:0] index, bit c, longint t);
        expected_flit f;
 -      in_flit = 0;
 +      bit           deferred;
-+      bit           credit;
-+      in_flit  = 0;
-+      deferred = expected_index == 1 && index == 2'd1 && c != flit_class;
-+      credit   = !restarted && !deferred && !full_drop;
-+      if (credit) give_credit(flit_class);
++      bit           run_after;
++      in_flit   = 0;
++      deferred  = expected_index == 1 && index == 2'd1 && c != flit_class;
++      run_after = deferred && !restarted;
++      if (!restarted && !deferred && !full_drop) give_credit(flit_class);
 +
 +      // sectors of a full half drop that never came are not counted
        if (full_drop) begin
 +        count_max[DROP_FULL] -= 4 - full_sectors;
          full_drop = 0;
 -        return;
-+        return !restarted;
++        return run_after;
        end
 +
        f = current;
@@ -139,11 +141,11 @@
          make_ready(f.previous, t);
        end
        current = null;
-+      return !credit && !restarted;
++      return run_after;
      endfunction
  
      function void finish_flit(expected_flit f, longint t);
-@@ -538,7 +551,7 @@
+@@ -538,7 +553,7 @@
        f.sectors++;
      endfunction
  
@@ -152,7 +154,7 @@
        bit c;
        int stored;
        c      = side[10];
-@@ -547,11 +560,13 @@
+@@ -547,11 +562,13 @@
        in_flit        = 1;
        flit_class     = c;
        expected_index = 1;
@@ -167,7 +169,7 @@
          count(DROP_FULL, 1, 4);
          cancel_pending(c, t);
          return;
-@@ -566,16 +581,24 @@
+@@ -566,16 +583,24 @@
        bit [1:0] index;
        bit       c;
        bit       aborted;
@@ -197,7 +199,7 @@
            expected_index++;
            if (index == 2'd3) begin
              in_flit = 0;
-@@ -584,19 +607,19 @@
+@@ -584,19 +609,19 @@
            end
            return;
          end
@@ -223,7 +225,7 @@
          end
          drop_sector(index, c, t);
        end
-@@ -731,7 +754,9 @@
+@@ -731,7 +756,9 @@
        end
        in_flit           = 0;
        full_drop         = 0;
@@ -374,7 +376,7 @@
      source.send_flit(0, 2, 50, 0, 0, 0);
      source.send_sectors(1, 8'b11_10_01_00, 4, 1);
      source.send_sectors(0, 8'b11_10_01_10, 2, 0);
-@@ -886,6 +957,32 @@
+@@ -886,6 +957,54 @@
      source.send_kinds(1, {30'h0, SLOT_SECOND}, 0);
      settle("dropped flit between halves");
  
@@ -404,12 +406,39 @@
 +    crd_stall[1] = 0;
 +    case_check("sector 0 flipped into a full half", 1, 0, 2, 8, 3, 1);
 +
++    // A response flit sent beyond the credits of its full half, with a
++    // wrong index in sector 2, returns nothing. Its abort returns no credit,
++    // and the run that the abort begins returns none either.
++    for (int index = 0; index < 4 + loop_bias; index++) begin
++      if (index == 2) continue;
++      stall_egress(1);
++      for (int n = 0; n < 8 + loop_bias; n++) source.send_flit(1, 2, 50, 0, 0, 0);
++      wait_sent();
++      cycles(30);
++      if (model.stored(1) != 8) complain($sformatf("%0d response flits stored, expected 8", model.stored(1)));
++      case_start();
++      source.send_flit(0, 2, 50, 0, 0, 0);
++      source.send_sectors(1, 8'b11_10_01_00, 4, 0);
++      source.queue[source.queue.size() - 2].side[9:8] = 2'(index);
++      source.send_flit(0, 2, 50, 0, 0, 0);
++      wait_sent();
++      cycles(30);
++      crd_stall[1] = 0;
++      case_check($sformatf("sector 2 with index %0d in a full half", index), 0, 0, 2, 8,
++                 index == 0 ? 1 : 2, index == 0 ? 3 : 2);
++    end
++
      // a CRC verdict that flags sector 0 of a flit while every entry of its
      // half is in use
      for (int c = 0; c < 2 + loop_bias; c++) begin
-@@ -1294,20 +1391,29 @@
+@@ -1292,22 +1411,33 @@
+   endtask
+ 
    task automatic model_cases();
-     longint started;
+-    longint started;
++    longint    started;
++    bit [31:0] crc_before;
++    bit [31:0] crc_after;
  
 -    // a sector index 0 inside a flit: the flit it restarts is aborted as
 -    // well, so two credits come back for the one flit that was sent
@@ -442,7 +471,7 @@
      // a straddled header across a dropped flit
      source.send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
      source.send_kinds(0, 32'h0, 0);
-@@ -1334,11 +1440,45 @@
+@@ -1334,11 +1464,80 @@
      end
      source.focus_percent = 0;
      settle("table write in a full stream");
@@ -475,6 +504,41 @@
 +    source.send_flit(1, 2, 50, 0, 0, 0);
 +    case_check("two flits cut short in a row", 1, 0, 1, 1, 5, 0);
 +
++    // two faults in one flit
++    case_start();
++    source.send_sectors(0, 8'b11_10_00_11, 4, 1);
++    source.send_flit(0, 2, 50, 0, 0, 0);
++    case_check("sector 0 with index 3 and sector 1 with index 0", 2, 0, 1, 0, 4, 0);
++    case_start();
++    source.send_sectors(1, 8'b01_10_01_01, 4, 1);
++    source.send_flit(1, 2, 50, 0, 0, 0);
++    case_check("sectors 0 and 3 with index 1", 0, 0, 0, 1, 4, 0);
++    case_start();
++    source.send_sectors(0, 8'b11_10_00_00, 4, 1);
++    source.queue[source.queue.size() - 4].side[10] = 1'b1;
++    source.send_flit(0, 2, 50, 0, 0, 0);
++    case_check("class bit of sector 0 flipped and sector 1 with index 0", 0, 1, 1, 0, 4, 0);
++
++    // two faults in neighbouring flits
++    case_start();
++    source.send_fault(0, 0, 2'd1, 0);
++    source.send_fault(1, 0, 2'd2, 0);
++    source.send_flit(0, 2, 50, 0, 0, 0);
++    case_check("sector 0 with index 1, then sector 0 with index 2", 1, 0, 1, 0, 8, 0);
++
++    // The short flit takes the next sector 0 as its sector 3 and is stored,
++    // so it must leave with its CRC error flags and count one CRC error.
++    read_value(ADDR_COUNTERS + 16'(4 * CRC_ERRORS), crc_before);
++    case_start();
++    source.send_sectors(1, 8'b11_10_01_00, 3, 1);
++    source.send_fault(1, 0, 2'd3, 0);
++    source.send_flit(1, 2, 50, 0, 0, 0);
++    case_check("flit cut after three sectors, then sector 0 with index 3", 0, 1, 0, 2, 3, 0);
++    read_value(ADDR_COUNTERS + 16'(4 * CRC_ERRORS), crc_after);
++    if (crc_after[15:0] - crc_before[15:0] != 16'd1) begin
++      complain($sformatf("flit cut after three sectors: CRC_ERRORS up by %0d, expected 1", 16'(crc_after[15:0] - crc_before[15:0])));
++    end
++
 +    // a core reset gives the controller its full credits back
 +    core_reset(16);
 +    enable_traffic();
@@ -488,7 +552,7 @@
      limit_cycles = 14000;
      bring_up();
      axi_ready_percent = 60;
-@@ -1346,12 +1486,17 @@
+@@ -1346,12 +1545,17 @@
      source.focus_route   = 0;
      source.focus_handle  = 1;
      source.focus_percent = 40;
@@ -508,7 +572,7 @@
                0: source.send_sectors($urandom_range(0, 1), 8'b11_10_01_00, $urandom_range(1, 3), 1);
                1: source.send_kinds($urandom_range(0, 1), {SLOT_FIRST, 30'h0}, 0);
                default: source.send_flit($urandom_range(0, 1), $urandom_range(0, 4), 70, $urandom_range(0, 19) == 0, 2);
-@@ -1401,6 +1546,7 @@
+@@ -1401,6 +1605,7 @@
        default:      complain($sformatf("unknown test %s", test_name));
      endcase
      model.report();
