@@ -18,10 +18,14 @@ include $(sort $(wildcard mk/*.mk))
 #----------------------------------------------------------
 # Continuous integration
 #----------------------------------------------------------
-ci: check-rtl check-latency check-xprop place early check-floorplan flow-cases
+ci: check-rtl eco1-ci check-latency check-xprop place early check-floorplan flow-cases
 
 check-rtl:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci-rtl -j $(THREADS)
+
+# Release 1.1 on the patched copy of the RTL and bench
+eco1-ci: eco1-src
+	$(SIGNOFF) run signoff/lumajang_hte_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1 -j $(THREADS)
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/4_place.odb
@@ -29,16 +33,22 @@ early: place
 #----------------------------------------------------------
 # Sign-off from a clean checkout
 #----------------------------------------------------------
-# The whole flow to GDS and the hand-off views, the sign-off command at
-# every level, then the project's own checks of what sign-off does not
-# measure.
-signoff: gds handoff
+# The whole flow of release 1.0 to GDS and the hand-off views, then the
+# ECO of release 1.1 and its views. The sign-off command runs on both
+# configurations side by side, and then the project's own checks of what
+# sign-off does not measure run on both layouts.
+signoff: gds handoff eco1-handoff
 	$(MAKE) --no-print-directory signoff-run
 
 signoff-run:
-	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for check in check-latency check-xprop own-checks check-clocks report-scan-enable check-selftest backend-cases check-handoff handoff-cases integration-report integration-cases; do \
+	@failed=""; mkdir -p build; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff-1.0.log 2>&1 & first=$$!; \
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff-1.1.log 2>&1 & second=$$!; \
+	wait $$first || failed="$$failed signoff-1.0"; \
+	wait $$second || failed="$$failed signoff-1.1"; \
+	cat build/signoff-1.0.log build/signoff-1.1.log; \
+	for check in check-latency check-xprop own-checks check-clocks report-scan-enable check-selftest backend-cases check-handoff handoff-cases integration-report integration-cases \
+	             eco1-check-rtl eco1-own-checks eco1-check-clocks eco1-report-scan-enable eco1-check-handoff eco1-integration-report; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

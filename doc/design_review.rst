@@ -10,7 +10,9 @@ through it, and every fault found is listed below with its failing case, the
 fix taken into the plan or the port interface, and the test or run that
 covers it. DR-11 to DR-16 come from the review of the changes that removed
 the park register, and DR-19 to DR-25 from the review of the closure and the
-hand-off views.
+hand-off views. DR-26 to DR-29 come from the review of the release 1.1
+framing rule and its ECO plan, made before the rule's RTL was synthesized
+into the layout, and DR-17 is closed by release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +230,55 @@ hand-off views.
      - The kit's LEF comes from ``-in`` and falls back to FLOW_HOME only
        when that is not given.
      - ``make check-handoff`` (set-up script run alone)
+   * - DR-26
+     - A response flit ends with a first half, then a request flit has
+       one class bit flipped, then the response flit with the second half
+       follows. The request sector read as a response cancels the pending
+       response half, so the straddled response header leaves flagged
+       invalid and MALFORMED counts it. With sector 0 flipped, the request
+       flit is taken as the next response flit and resolves the half as an
+       orphan.
+     - high
+     - None in release 1.1, which keeps the cancelling of section 9.3 of
+       the port interface, as release 1.0 does. Cancelling by the class
+       that the rule credits would mend sectors 1 to 3, but sector 0's
+       class decides at once whether the half is an orphan. The port
+       interface, section 9.1, now states the effect, and it is listed
+       as open.
+     - Review case review_class_flip_pending (fails on the 1.1 bench with
+       a directed run that is not part of the bench)
+   * - DR-27
+     - A class bit flipped in sector 0 into a full half: the port
+       interface counted four sectors in DROP_FULL and four in
+       DROP_FRAMING, while the RTL counts one and three.
+     - low
+     - Sections 9.1 and 9.2 of the port interface count a full flit's
+       sectors in DROP_FULL as they arrive, and the rest of an aborting
+       run in DROP_FRAMING.
+     - Bench case bench_framing_class_full_half, ``make eco1-sim``
+   * - DR-28
+     - The ECO's sign-off configuration kept placement and the clock
+       tree without exceptions, while the edit removes dead gates,
+       leaves some spacers out and adds a clock sink, and the ECO plan
+       contradicted itself on moved cells.
+     - medium
+     - The [frozen] table excepts the removed gates, the spacers and the
+       new flop, each with its reason, and the ECO plan states that no
+       start cell moves.
+     - ``signoff run signoff/lumajang_hte_eco1.toml`` (frozen)
+   * - DR-29
+     - Nothing held release 1.1 to the 10 ps hold margin at FF that the
+       ECO plan promises, so a layout at 5.4 ps would pass.
+     - low
+     - The ECO's configuration has a goal of at least 10 ps on the hold
+       slack, and the stage lists each endpoint that it leaves below 12 ps.
+     - ``signoff run signoff/lumajang_hte_eco1.toml`` (goals)
+   * - DR-17 (closed)
+     - See DR-17 above.
+     - medium
+     - Release 1.1 returns one credit for every flit sent after any single
+       wrong index or class bit and after one flit cut short (port
+       interface, section 9.1).
+     - Murphi pipeline model (``make model``), eco/framing_faults.py, and
+       the 1.1 bench, whose index restart case fails on 1.0's RTL and
+       passes on 1.1's

@@ -669,7 +669,9 @@ bit that differs at sector 1 cannot tell whether sector 0 or sector 1 is
 wrong, so the credit waits for the index 3 sector, which carries the class
 that was sent in either case.
 
-Every aborted and every dropped sector is counted in DROP_FRAMING. A sector
+Every aborted and every dropped sector is counted in DROP_FRAMING, except
+the sectors of a flit dropped because its half is full, which are counted
+as section 9.2 states. A sector
 with index 0 while no flit is in progress is always a valid start, and a
 sector after a complete flit aborts nothing.
 
@@ -720,8 +722,11 @@ next sector 0 read as 3                 next flit's sector 0 and
                                         fails its CRC check
 ======================================  ============================  ======
 
-No stored flit is ever overwritten or changed. A flit made of sectors of
-two flits leaves with its CRC error flags (section 4.4). Every case raises
+No stored sector is ever overwritten. A flit made of sectors of two flits
+leaves with its CRC error flags (section 4.4). A class bit that is wrong
+can still cancel a pending first half of the class that was not sent
+(section 9.3), so that the header it starts leaves flagged invalid and
+counted in MALFORMED, as in release 1.0. Every case raises
 DROP_FRAMING. An extra credit lets the port controller hold more than eight
 credits of a class while the port is idle, and a flit sent on it into a
 full half is dropped and counted in DROP_FULL. A lost credit leaves the
@@ -735,8 +740,10 @@ class.
 -------------
 
 At sector 0 of a flit, if the half of its class already holds or has
-reserved eight flits, the whole flit is dropped. Its four sectors are
-counted in DROP_FULL, and no credit is returned.
+reserved eight flits, the whole flit is dropped and no credit is returned.
+Its sectors are counted in DROP_FULL as they arrive. If a framing error
+ends such a flit early, the offending sector and the rest of its run are
+counted in DROP_FRAMING instead.
 
 9.3 Effect on pending halves
 ----------------------------
