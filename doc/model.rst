@@ -28,26 +28,38 @@ In both models the port controller sends a flit of a class only while it
 holds a credit of that class and continues a header whose first half ends a
 flit in the next flit of the same class, with any number of flits of the
 other class in between. The response egress is either stalled for ever from
-reset or free for ever, and both cases are explored. A framing fault
-replaces one sector index by a wrong value (pipeline) or breaks one flit
-(messages).
+reset or free for ever, and both cases are explored. In the message model a
+framing fault breaks one flit. The pipeline model frames sectors by the
+release 1.1 rule of the Lumajang-HTE port interface, section 9.1. In each
+run one sector can carry a wrong index or, at four sectors per flit, the
+other class bit. In a run without a fault the controller can instead cut
+one flit short and go on with whole flits.
 
 2 Sizes
 =======
 
-The sizes are the smallest at which requests collide. They are compared with
-the design in the table below.
+The sizes are the smallest at which requests collide. The pipeline model
+runs twice. The pipeline run has two sectors per flit and the whole
+pipeline. The framing run has four sectors, which the class bit rule needs
+(section 5.2), and leaves out second passes and table accesses so that it
+ends in time. The sizes are compared with the design in the table below.
 
-==========================  ==========  ==============  ==============
-Quantity                    Design      Message model   Pipeline model
-==========================  ==========  ==============  ==============
-Flits per class half        8           2               2
-Sectors per flit            4           whole flit      2
-Egress credits per class    up to 63    2               1
-Flits on the link           any         2               1 sector
-Framing faults per run      any         1               1
-Header identities           any         4               2 per class
-==========================  ==========  ==============  ==============
+==========================  ==========  ==============  ==============  ==============
+Quantity                    Design      Message model   Pipeline run    Framing run
+==========================  ==========  ==============  ==============  ==============
+Flits per class half        8           2               2               2
+Sectors per flit            4           whole flit      2               4
+Egress credits per class    up to 63    2               1               1
+Flits on the link           any         2               1 sector        1 sector
+Framing faults per run      any         1               1               1
+Fault kinds                 any         broken flit     index, short    index, class
+                                                        flit            bit, short flit
+Header identities           any         4               2 per class     2 per class
+Lookups per sector          0 to 4      not modelled    none, within    none, within
+                                                        or beyond       the lanes
+                                                        the lanes
+Table accesses              any         not modelled    any cycle       none
+==========================  ==========  ==============  ==============  ==============
 
 A sector of the pipeline model carries only what the pipeline acts on: a
 second half in slot 0, a first half in its last slot, and its lookup count
@@ -78,6 +90,26 @@ liveness properties, from every reachable state.
    * - No in_credit pulse beyond the controller's count, and no credit for a flit never sent
      - error
      - yes
+     - yes
+   * - Every complete flit in the buffer holds a credit
+     - invariant
+     - no
+     - yes
+   * - An aborted flit or a dropped run returns a credit only for a flit that carries a fault or was cut short, at most one per flit, of the class that was sent
+     - error
+     - no
+     - yes
+   * - Such a flit has its credit back once the controller is between flits and every sector sent is written
+     - invariant
+     - no
+     - yes
+   * - At that point every flit sent is either stored or has returned its credit
+     - invariant
+     - no
+     - yes
+   * - After the last sector of any flit whose index arrived intact, no flit is in progress
+     - error
+     - no
      - yes
    * - No flit arrives at a full half
      - error
@@ -119,69 +151,131 @@ liveness properties, from every reachable state.
 Each model also states cover properties for the cases that must be reached,
 for example a second pass with a table access waiting, first halves
 pending in both classes, a flit waiting for the verdict of the next flit,
-and a full stalled response half beside request traffic. A cover that is
-never reached fails the run.
+a full stalled response half beside request traffic, a restarted flit, a
+short flit meeting the next flit, a class bit credit left to its run, and
+a flipped class bit that finds its half full. A cover that is never
+reached fails the run, except where the run leaves its case out.
 
 4 Results
 =========
 
-Both models were run with 4 threads, and the results are given in the
-table below.
+Each run used 4 threads, and the results are given in the table below.
 
-==============  ===========  ============  =========  =======
-Model           States       Rules fired   Run time   Result
-==============  ===========  ============  =========  =======
-hte_messages    1,292,840    5,352,324     28 s       pass
-hte_pipeline    3,113,284    16,307,960    146 s      pass
-==============  ===========  ============  =========  =======
+================  ==============  ===========  ============  =========  =======
+Run               Model           States       Rules fired   Run time   Result
+================  ==============  ===========  ============  =========  =======
+messages          hte_messages    1,292,840    5,352,324     29 s       pass
+pipeline          hte_pipeline    3,730,132    19,044,624    185 s      pass
+pipeline_framing  hte_pipeline    1,804,478    11,150,215    134 s      pass
+================  ==============  ===========  ============  =========  =======
 
 ``make model`` also builds each variant below, in which one rule is
 broken, and requires it to stop on the stated error. This shows that each
 check can fail.
 
-========================  ==============================  ==============================
-Variant                   Broken rule                     Error
-========================  ==============================  ==============================
-messages_no_cancel        a broken flit leaves the        halves of two different
-                          pending first half in place     headers joined
-messages_one_flit         one flit per class half         deadlock
-pipeline_index_framing    sector position taken from the  buffered flit that
-                          index (section 5.1)             holds no credit
-pipeline_gap_refill       ingress register refills while  table access misses its lane
-                          the parse stage holds           cycle bound
-pipeline_no_cancel        a dropped flit leaves the       halves of two different
-                          pending first half in place     headers joined
-========================  ==============================  ==============================
+===========================  ==============================  ==============================
+Variant                      Broken rule                     Error
+===========================  ==============================  ==============================
+messages_no_cancel           a broken flit leaves the        halves of two different
+                             pending first half in place     headers joined
+messages_one_flit            one flit per class half         deadlock
+pipeline_index_framing       release 1.0 credits, at two     framing credit for no broken
+                             sectors                         flit
+pipeline_counted_framing     sector position counted from    framing out of step after the
+                             reset (section 5.1)             last sector of a flit
+pipeline_gap_refill          ingress register refills while  table access misses its lane
+                             the parse stage holds           cycle bound
+pipeline_no_cancel           a dropped flit leaves the       halves of two different
+                             pending first half in place     headers joined
+pipeline_framing_release10   release 1.0 credits, at four    framing credit of the wrong
+                             sectors                         class
+===========================  ==============================  ==============================
 
 Each counterexample is written as a testbench input sequence in
-tests/cases/ (model_index_restart.txt, model_index_skip.txt,
-model_access_gap.txt and model_join_after_drop.txt).
+tests/cases/. The table below lists them with the run in which they
+were found.
+
+==============================  ==============================================
+Case                            Found in
+==============================  ==============================================
+model_index_restart.txt         release 1.0 at four sectors, index 0 in
+                                sector 1
+model_index_three_at_start.txt  pipeline_index_framing, and release 1.0 at
+                                four sectors with the fault in sector 0
+model_class_at_start.txt        pipeline_framing_release10, and the same run
+                                into a full response half
+model_short_flit.txt            pipeline_counted_framing
+model_restart_full_half.txt     pipeline, first form of the buffered credit
+                                invariant
+model_class_join.txt            pipeline_framing, first form of the join
+                                check
+model_two_broken_flits.txt      pipeline_framing with a second fault allowed
+model_index_skip.txt            index rule at four sectors, reached in
+                                pipeline_framing
+model_access_gap.txt            pipeline_gap_refill
+model_join_after_drop.txt       messages_no_cancel and pipeline_no_cancel
+==============================  ==============================================
 
 5 Findings
 ==========
 
-5.1 Sector position
+5.1 Framing credits
 -------------------
 
-With the framing rule of the Lumajang-HTE port interface, section 9.1, a
-sector 1 to 3 that carries index 0 aborts its flit with one credit and then
-starts a new flit. That flit holds a buffer entry for which no credit was
-spent, and its own abort returns a second credit for the one flit that was
-sent (model_index_restart). The exception for runs that begin with an
-abort does not cover this case.
+With the release 1.1 rule, a single wrong index or flipped class bit in
+any sector returns exactly one credit of the class that was sent, and
+every other flit is stored and returns its own. After a flit cut short by
+one to three sectors, the next index 0 aborts it with one credit and
+starts a restarted flit, which completes and is stored. The release 1.0
+rule fails in the three cases listed in the Lumajang-HTE port interface,
+section 9.1, as the table below shows.
 
-The pipeline model therefore counts the sector position from reset. Sectors
-are never lost or repeated on the valid/ready stream, and the port
-controller shares rst_core_n, so the count always matches the sender. A
-flit whose four indices are not 0, 1, 2 and 3 is discarded as a whole.
-Its stored sectors are rewound, its later sectors are dropped, every one
-of its sectors is counted in DROP_FRAMING, its class's pending first half
-is cancelled, and it returns exactly one credit at its fourth sector. An
-index 0 inside a flit then never starts a flit. Note that a sender that
-lost or added a sector would be misframed until the next reset, whereas
-the index rule resynchronizes at the cost of a wrong credit count.
+================================  ===========================  ==============================
+Input                             Release 1.0 in the model     Case
+================================  ===========================  ==============================
+Sector 1, 2 or 3 with index 0     second credit at the abort   model_index_restart.txt
+                                  of the restarted flit
+Sector 0 with index 3             second credit at the         model_index_three_at_start.txt
+                                  second index 3
+Sector 0 with the other class     response credit for a        model_class_at_start.txt
+bit                               request flit, or none when
+                                  the response half is full
+================================  ===========================  ==============================
 
-5.2 Cycle for a table access
+A restarted flit holds a buffer entry without a credit until the next
+sector aborts it (model_restart_full_half). The abort releases the entry
+before the next start checks for a full half, so no flit is dropped, and
+the invariant on buffered flits counts complete flits only.
+
+Counting sector positions from reset, the rule that this model used before
+release 1.1, never recovers from a short flit. Every later flit is split
+across two counted flits and dropped (model_short_flit).
+
+5.2 Class bit
+-------------
+
+A class bit that differs at sector 1 leaves the credit to the index 3
+sector of the run. At two sectors per flit there is no later sector, and
+the credit is lost, so class faults are checked in the framing run only.
+
+A flipped sector 0 that carries a second half joins the pending first half
+of the class that was not sent (model_class_join). The abort at sector 1
+resolves that header invalid, so no flit leaves with halves of two
+headers. The pipeline model therefore checks a join at the verdict of its
+flit and not in its lane cycle, and a header identity includes the class
+that sent it.
+
+5.3 Two faults
+--------------
+
+The release 1.1 rule is exact for one fault. With a second fault allowed
+once the first has returned its credit, the model finds two flits in a
+row with a wrong index in sector 0. They form one dropped run, which
+returns one credit for both (model_two_broken_flits). The Lumajang-HTE
+port interface, section 9.1, lists this case among its results for two
+faults. The runs of make model allow one fault.
+
+5.4 Cycle for a table access
 ----------------------------
 
 A table access needs one lane cycle with no lookup. If the parse stage
@@ -194,7 +288,7 @@ for a hold. The access then reaches the lanes within 4 cycles of being
 raised. With ``LANES`` at 4 no sector takes a second pass, so the rule
 matters only for a smaller build.
 
-5.3 Half size
+5.5 Half size
 -------------
 
 A flit whose last slot holds a first half waits for the next flit of its
@@ -202,7 +296,7 @@ class, which needs a credit of its own. With one flit per half the port
 deadlocks (variant messages_one_flit), and with two or more it does not.
 The design has eight.
 
-5.4 Pending first half after a drop
+5.6 Pending first half after a drop
 -----------------------------------
 
 Cancelling the pending first half of a class whenever a sector of that
@@ -218,9 +312,14 @@ requests.
 The following choices were made where the specification leaves a detail
 open or where the model has to abstract.
 
-* The class bit and the slot types are taken as received without fault.
-  With two sectors per flit a flipped class bit cannot be told from a
-  class change, so class faults are left out.
+* The slot types are taken as received without fault. The class bit is
+  flipped only in the framing run (section 5.2).
+* A short flit is followed at once by sector 0 of a flit of either class.
+  It is allowed only in runs without a fault.
+* The checker knows which flit carries the fault or was cut short, and a
+  credit of an aborted flit or a dropped run must match that flit. Once
+  its credit is back the fault is forgotten, which merges the states that
+  follow it, and a later credit of that kind still finds none owed.
 * A second half without its first half takes a lane, as a header whose
   valid bit is clear does.
 * The orphan first half resolves its waiting flit as soon as the next
@@ -237,10 +336,13 @@ open or where the model has to abstract.
 
 The models leave out the data and CRC values, the table contents and the
 check results, the sideband flags as values, the counters, the resets,
-the AXI4-Lite path and the clock crossing, and a flit dropped because its
-half is full, which is an error in both models because the port controller
-always holds a credit. The ordering of a table write against lookups is
-enforced by construction, since the model has one table per lane cycle.
+the AXI4-Lite path and the clock crossing. A flit dropped because its
+half is full is an error in both models because the port controller
+always holds a credit, except after a flipped class bit. The framing run
+leaves out second passes and table accesses, and no run allows two
+faults, or a fault and a short flit. The ordering of a table write
+against lookups is enforced by construction, since the model has one
+table per lane cycle.
 The model checks that a lane cycle for the access always comes, which is
 what that ordering relies on.
 
@@ -249,7 +351,9 @@ what that ordering relies on.
 
 ``make model`` installs the Debian package rumur if it is missing, turns
 each model into C, compiles it with ``cc -O2 -mcx16`` and runs it with 4
-threads and a time limit of 300 s. It then runs the variants of section 4.
-The target fails if a model reports an error, runs past the limit or
+threads and a time limit of 300 s. The framing runs set SECTORS to 4,
+LOOKUPS to 1, ACCESSES to 0 and CLASS_FAULT to 1 in a copy of
+hte_pipeline.m before it is compiled. The variants of section 4 follow
+the runs. The target fails if a model reports an error, runs past the limit or
 cannot be built, or if a variant does not stop on its error. The outputs
 are in build/model/. The target is not part of CI.

@@ -15,7 +15,7 @@ model-tools:
 #----------------------------------------------------------
 # Build and run one variant
 #----------------------------------------------------------
-# $(1) run name, $(2) model, $(3) sed edit of one constant
+# $(1) run name, $(2) model, $(3) sed edit of constants
 
 define model_build
 	mkdir -p $(MODEL_DIR)
@@ -26,7 +26,7 @@ endef
 
 # the model must finish in time with no error
 define model_pass
-	$(call model_build,$(1),$(2),)
+	$(call model_build,$(1),$(2),$(3))
 	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1
 	grep -q "No error found" $(MODEL_DIR)/$(1).log
 	@echo "model $(1): pass, $$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $(MODEL_DIR)/$(1).log)"
@@ -45,11 +45,20 @@ endef
 # Models and their broken variants
 #----------------------------------------------------------
 
+# The framing runs take four sectors per flit and class faults, and
+# leave out second passes and table accesses to end in time.
+FRAMING_SIZES := s/SECTORS     : 2;/SECTORS     : 4;/;s/LOOKUPS     : 2;/LOOKUPS     : 1;/;s/ACCESSES    : 1;/ACCESSES    : 0;/;s/CLASS_FAULT : 0;/CLASS_FAULT : 1;/
+RELEASE_10    := s/FRAMING     : 2;/FRAMING     : 1;/
+FRAMING_ERROR := framing credit for no broken flit|framing credit of the wrong class|broken flit returns its credit
+
 model: model-tools
 	$(call model_pass,messages,hte_messages)
 	$(call model_fail,messages_no_cancel,hte_messages,s/CANCEL     : 1;/CANCEL     : 0;/,two different headers)
 	$(call model_fail,messages_one_flit,hte_messages,s/CAPACITY   : 2;/CAPACITY   : 1;/,deadlock|liveness)
 	$(call model_pass,pipeline,hte_pipeline)
-	$(call model_fail,pipeline_index_framing,hte_pipeline,s/FRAMING    : 0;/FRAMING    : 1;/,hold credits|for no flit|beyond the controller)
-	$(call model_fail,pipeline_gap_refill,hte_pipeline,s/KEEP_GAP   : 1;/KEEP_GAP   : 0;/,lane cycle in time)
-	$(call model_fail,pipeline_no_cancel,hte_pipeline,s/CANCEL     : 1;/CANCEL     : 0;/,two different headers)
+	$(call model_fail,pipeline_index_framing,hte_pipeline,$(RELEASE_10),$(FRAMING_ERROR))
+	$(call model_fail,pipeline_counted_framing,hte_pipeline,s/FRAMING     : 2;/FRAMING     : 0;/,framing out of step)
+	$(call model_fail,pipeline_gap_refill,hte_pipeline,s/KEEP_GAP    : 1;/KEEP_GAP    : 0;/,lane cycle in time)
+	$(call model_fail,pipeline_no_cancel,hte_pipeline,s/CANCEL      : 1;/CANCEL      : 0;/,two different headers)
+	$(call model_pass,pipeline_framing,hte_pipeline,$(FRAMING_SIZES))
+	$(call model_fail,pipeline_framing_release10,hte_pipeline,$(FRAMING_SIZES);$(RELEASE_10),$(FRAMING_ERROR))
