@@ -37,8 +37,12 @@ early: place
 # ECO of release 1.1 and its views. The sign-off command runs on both
 # configurations side by side, and then the project's own checks of what
 # sign-off does not measure run on both layouts.
-signoff: gds handoff eco1-handoff
+signoff: gds handoff
 	$(MAKE) --no-print-directory signoff-run
+
+# The views of both releases, each read back by its own check
+handoff: eco1-handoff
+check-handoff: eco1-check-handoff
 
 signoff-run:
 	@failed=""; mkdir -p build; \
@@ -48,7 +52,7 @@ signoff-run:
 	wait $$second || failed="$$failed signoff-1.1"; \
 	cat build/signoff-1.0.log build/signoff-1.1.log; \
 	for check in check-latency check-xprop own-checks check-clocks report-scan-enable check-selftest backend-cases check-handoff handoff-cases integration-report integration-cases \
-	             eco1-check-rtl eco1-own-checks eco1-check-clocks eco1-report-scan-enable eco1-check-handoff eco1-integration-report; do \
+	             eco1-check-rtl eco1-own-checks eco1-check-clocks eco1-report-scan-enable eco1-integration-report; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

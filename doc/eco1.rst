@@ -75,14 +75,15 @@ below, each with its own database.
 Step        Database               Work
 ==========  =====================  =========================================
 edit        7_1_edit.odb           Patch, first places, scan and clock of the
-                                   new flop, slew and setup repair, legal
-                                   places for new and resized cells only
+                                   new flop, slew and setup repair, hold
+                                   cells on release 1.0's SPEF, legal places
+                                   for new cells only
 route       7_2_route.odb          Detailed route of the cleared nets,
                                    extraction
-hold        7_3_hold.odb           Delay cells ahead of each endpoint below
-                                   the hold margin at FF, on the extraction
-route       7_4_route.odb          Detailed route of the cleared nets,
-                                   extraction
+hold        7_3_hold.odb           Delay cells ahead of each endpoint that
+                                   the route left below the trigger
+route       7_4_route.odb          Detailed route of the cleared nets, if
+                                   any, and extraction
 final       6_final.odb            Netlist, DEF, SPEF and reports
 ==========  =====================  =========================================
 
@@ -109,15 +110,22 @@ on every layer.
 
 Release 1.0 passes hold at FF by 5.4 ps. Flat timing at a chip top reads
 hold inside a block 4 to 6 ps worse than the block alone, so release 1.1
-brings it to at least 10 ps as sign-off measures it. repair_timing estimates
-every net from placement, clock nets included, and on release 1.0's
-database its figures at FF came out up to 8 ps above the extracted ones, so
-a repair to 16 ps read 7.9 ps on the SPEF. The hold step therefore works on
-the extraction of the first route. Each endpoint below 12 ps at FF gets a
-delay cell (HB1 to HB4) just ahead of its pin, grown until the pin meets the
-margin, as long as its setup slack stays above 60 ps. The 2 ps above sign-off's
-10 ps cover the second route. An endpoint that the reserve stops is listed
-in the stage summary.
+brings it to at least 10 ps as sign-off measures it, and its sign-off
+configuration has a goal on it. repair_timing estimates every net from
+placement, clock nets included. On release 1.0's database its figures at
+FF came out up to 8 ps above those on the SPEF, so a repair to 16 ps read
+7.9 ps on the SPEF. The stage therefore mends hold on parasitics from SPEF.
+Each endpoint below the margin of 12 ps at FF gets a delay cell (HB1 to
+HB4) just ahead of its pin, grown until the pin meets the margin, as long
+as its setup slack stays above 60 ps. An endpoint that the reserve stops
+is listed in the stage summary.
+
+The edit step does this on release 1.0's SPEF, which still holds every net
+but the changed ones. The route then changes the parasitics of the cleared
+nets, so the hold step mends, to the same margin, each endpoint that the
+extraction of the route puts below 10.5 ps. The 2 ps between the margin and
+sign-off's 10 ps cover the reroute. When no endpoint is below 10.5 ps, the
+second route has nothing to route and only extracts.
 
 5 Sign-off configuration
 ========================
@@ -135,9 +143,9 @@ ports         yes
 pins          yes
 pin_order     yes
 outline       yes
-placement     yes     with the removed dead gates and spacers, and the
-                      release 1.0 cells that the hold step moves, excepted
-clock_tree    yes     with the new flop's sink excepted
+placement     yes     with the 62 dead gates that the patch removes
+                      excepted by name. Decaps and fillers are not judged.
+clock_tree    yes     with the new flop, the tree's one new sink, excepted
 netlist       no      the change adds a register and changes eleven cones
 logic         no      a functional change, proved by the equivalence check
 base_layers   no      cells are added and removed, so the change is not

@@ -45,7 +45,11 @@ proc eco_read {odb spef} {
     }
 }
 
-# Nets that the SPEF does not hold keep the placement estimate.
+# Nets that the SPEF does not hold keep the placement estimate. The SPEF
+# still names the removed gates and nets, which the timer skips.
+suppress_message STA 1648
+suppress_message STA 1650
+
 proc eco_read_spef {spef} {
     estimate_parasitics -placement
     read_spef -corner ss $spef
@@ -113,7 +117,10 @@ proc legalize_changed {before} {
     }
 }
 
-# Nets on a new, resized, moved or removed cell lose their wires.
+# Nets on a new, resized, moved or removed cell lose their wires. A cell
+# that only has a pin moved to another net touches just those two nets, so
+# a flop behind a new delay cell keeps the wires of its clock and scan
+# enable.
 proc clear_touched {before} {
     set block [ord::get_db_block]
     set after [instance_states]
@@ -125,6 +132,16 @@ proc clear_touched {before} {
     }
     dict for {name state} $after {
         if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $state 0 2]} {
+            set old_nets [lindex [dict get $before $name] 3]
+            foreach net_name [lindex $state 3] {
+                if {[lsearch -exact $old_nets $net_name] < 0} { dict set touched $net_name 1 }
+            }
+            foreach net_name $old_nets {
+                if {[lsearch -exact [lindex $state 3] $net_name] < 0} { dict set touched $net_name 1 }
+            }
+            continue
+        }
         foreach net_name [lindex $state 3] { dict set touched $net_name 1 }
     }
     set cleared 0
@@ -216,4 +233,73 @@ proc rule_nets {} {
         if {[$net getNonDefaultRule] ne "NULL"} { lappend names [$net getName] }
     }
     return $names
+}
+
+#----------------------------------------------------------
+# hold on extracted parasitics
+#----------------------------------------------------------
+
+# repair_timing estimates every net from placement, clock nets included,
+# and on release 1.0's database that put its hold figures at FF up to 8 ps
+# above the extracted ones. Here each endpoint below the margin at FF on
+# the parasitics read from SPEF gets a delay cell just ahead of its pin,
+# grown until the pin meets the margin, while its setup slack keeps a
+# reserve. Endpoints below the trigger are mended. It returns the number of
+# cells added and writes the endpoints that the reserve stops to the
+# summary.
+proc hold_fix {target trigger summary} {
+    set setup_reserve 60
+    set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+    set added 0
+    set held  {}
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set names {}
+        foreach end [find_timing_paths -path_delay min -scenes ff -group_path_count 100000 \
+                         -endpoint_path_count 1 -slack_max $trigger] {
+            lappend names [get_full_name [$end pin]]
+        }
+        if {[llength $names] == 0} break
+        foreach name $names {
+            set pin [get_pins $name]
+            if {[get_property $pin slack_min] >= $trigger} continue
+            if {[get_property $pin slack_max] < $setup_reserve} {
+                dict set held $name [get_property $pin slack_min]
+                continue
+            }
+            set slash     [string last / $name]
+            set inst_name [string range $name 0 [expr {$slash - 1}]]
+            set load      [$block findInst $inst_name]
+            if {$load eq "NULL"} { set load [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+            if {$load eq "NULL"} { error "eco1: no instance $inst_name in the database" }
+            set iterm [$load findITerm [string range $name [expr {$slash + 1}] end]]
+            set box [[$iterm getInst] getBBox]
+
+            # The cell is made in the database, since the resizer's own
+            # insert_buffer stops on nets whose parasitics come from SPEF.
+            set cell_name eco1_hold_$::eco_step\_$added
+            set inst [odb::dbInst_create $block [$db findMaster [lindex $delay_cells 0]] $cell_name]
+            set old_net [$iterm getNet]
+            set new_net [odb::dbNet_create $block eco1_hold_net_$::eco_step\_$added]
+            $iterm disconnect
+            $iterm connect $new_net
+            [$inst findITerm A] connect $old_net
+            [$inst findITerm Y] connect $new_net
+            $inst setLocation [$box xMin] [$box yMin]
+            $inst setPlacementStatus PLACED
+            incr added
+            foreach cell [lrange $delay_cells 1 end] {
+                if {[get_property $pin slack_min] >= $target} break
+                if {[get_property $pin slack_max] < $setup_reserve} break
+                $inst swapMaster [$db findMaster $cell]
+            }
+        }
+    }
+    foreach {name slack} $held {
+        puts $summary [format "hold    %s left at %.1f ps, setup slack below the %d ps reserve" \
+            $name $slack $setup_reserve]
+    }
+    return $added
 }

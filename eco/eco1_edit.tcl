@@ -260,17 +260,19 @@ puts $summary [timing_line edited]
 # repair
 #----------------------------------------------------------
 
-# Slew, load and setup are repaired here on the placement estimate. Hold
-# waits for the extraction of the first route (eco1_hold.tcl).
+# Slew, load and setup are repaired on the placement estimate, and hold
+# on release 1.0's SPEF, which still holds every net but the changed ones.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0
+eco_read_spef $::env(ECO1_START_SPEF)
+set added [hold_fix $::env(ECO1_HOLD_MARGIN) $::env(ECO1_HOLD_MARGIN) $summary]
 
 legalize_changed $before
 set cleared [clear_touched $before]
 global_route -end_incremental
 lassign [restore_spacers $spacers] restored filled
-puts $summary [format "repair  %d nets cleared, spacers restored %d of %d, fillers %d" \
-    $cleared $restored [llength $spacers] $filled]
+puts $summary [format "repair  %d delay cells, %d nets cleared, spacers restored %d of %d, fillers %d" \
+    $added $cleared $restored [llength $spacers] $filled]
 eco_read_spef $::env(ECO1_START_SPEF)
 puts $summary [timing_line expect]
 close $summary

@@ -24,30 +24,33 @@ foreach net [$block getNets] {
 }
 puts $summary "route   $::env(ECO1_OUT): $cleared nets to route, [llength $rule_nets] clock nets keep their rule"
 
-# The router can stop on a pin without an access point (DRT-1231) of a
-# cell whose nets were all routed. A second route in the same session
-# then ends in markers that it never works on, so this session clears that
-# pin's net and exits with 3, and make routes again in a new session.
-set drc_report [file join $eco_dir $::env(ECO1_OUT)_drc.rpt]
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
-set output [utl::teeStringEnd]
-if {$failed} {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
-        error "eco1: detailed route stopped: $message"
+# A hold round that added nothing leaves nothing to route.
+if {$cleared > 0} {
+    # The router can stop on a pin without an access point (DRT-1231) of a
+    # cell whose nets were all routed. A second route in the same session
+    # then ends in markers that it never works on, so this session clears that
+    # pin's net and exits with 3, and make routes again in a new session.
+    set drc_report [file join $eco_dir $::env(ECO1_OUT)_drc.rpt]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+            error "eco1: detailed route stopped: $message"
+        }
+        set pin_net [[$block findITerm $pin_name] getNet]
+        puts $summary "route   stopped at $pin_name (DRT-1231), net [$pin_net getName] cleared for the next session"
+        close $summary
+        if {[$pin_net getWire] ne "NULL"} { odb::dbWire_destroy [$pin_net getWire] }
+        write_db [file join $eco_dir $::env(ECO1_OUT)_stopped.odb]
+        exit 3
     }
-    set pin_net [[$block findITerm $pin_name] getNet]
-    puts $summary "route   stopped at $pin_name (DRT-1231), net [$pin_net getName] cleared for the next session"
-    close $summary
-    if {[$pin_net getWire] ne "NULL"} { odb::dbWire_destroy [$pin_net getWire] }
-    write_db [file join $eco_dir $::env(ECO1_OUT)_stopped.odb]
-    exit 3
+    set channel [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    puts $summary "route   $::env(ECO1_OUT): $violations routing violations"
+    if {$violations > 0} { error "eco1: $violations routing violations" }
 }
-set channel [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-puts $summary "route   $::env(ECO1_OUT): $violations routing violations"
-if {$violations > 0} { error "eco1: $violations routing violations" }
 
 # The rows are full, so a diode would have no site. The technology has no
 # antenna rules, and a marker stops the stage.

@@ -65,9 +65,11 @@ ECO1_LIBERTY  := $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm
 ECO1_ENV      := OUT_DIR=$(ECO1_FLOW) TECH_LEF=$(BACKEND_LEF) THREADS=$(THREADS) ECO1_DIR=$(ECO1_FLOW)
 ECO1_COMMON   := eco/eco1_common.tcl flow/settings.tcl constraints/func.sdc
 
-# Hold margin at FF of the round on the extraction of the first route
-# (doc/eco1.rst, section 4)
-ECO1_HOLD_MARGIN := 12
+# Hold margin at FF of both rounds, on release 1.0's SPEF and on the
+# extraction of the first route, and the slack below which the second
+# round mends an endpoint (doc/eco1.rst, section 4)
+ECO1_HOLD_MARGIN  := 12
+ECO1_HOLD_TRIGGER := 10.5
 
 .PHONY: eco1 eco1-gds
 
@@ -101,11 +103,11 @@ ECO1_HOLD_INPUTS  := eco/eco1_hold.tcl $(ECO1_COMMON)
 ECO1_FINAL_INPUTS := eco/eco1_final.tcl $(ECO1_COMMON) $(ECO1_FLOW)/7_4_route.odb $(ECO1_FLOW)/7_4_route.spef
 
 $(ECO1_FLOW)/edit.digest: $(ECO1_EDIT_INPUTS) FORCE
-	$(call digest,$(ECO1_EDIT_INPUTS),$(THREADS))
+	$(call digest,$(ECO1_EDIT_INPUTS),$(THREADS) $(ECO1_HOLD_MARGIN))
 $(ECO1_FLOW)/route1.digest: $(ECO1_ROUTE_INPUTS) $(ECO1_FLOW)/7_1_edit.odb FORCE
 	$(call digest,$(ECO1_ROUTE_INPUTS) $(ECO1_FLOW)/7_1_edit.odb,$(THREADS))
 $(ECO1_FLOW)/hold.digest: $(ECO1_HOLD_INPUTS) $(ECO1_FLOW)/7_2_route.odb FORCE
-	$(call digest,$(ECO1_HOLD_INPUTS) $(ECO1_FLOW)/7_2_route.odb $(ECO1_FLOW)/7_2_route.spef,$(THREADS) $(ECO1_HOLD_MARGIN))
+	$(call digest,$(ECO1_HOLD_INPUTS) $(ECO1_FLOW)/7_2_route.odb $(ECO1_FLOW)/7_2_route.spef,$(THREADS) $(ECO1_HOLD_MARGIN) $(ECO1_HOLD_TRIGGER))
 $(ECO1_FLOW)/route2.digest: $(ECO1_ROUTE_INPUTS) $(ECO1_FLOW)/7_3_hold.odb FORCE
 	$(call digest,$(ECO1_ROUTE_INPUTS) $(ECO1_FLOW)/7_3_hold.odb,$(THREADS))
 $(ECO1_FLOW)/final.digest: $(ECO1_FINAL_INPUTS) FORCE
@@ -118,14 +120,14 @@ $(ECO1_FLOW)/7_1_edit.odb: $(ECO1_FLOW)/edit.digest
 	@$(PYTHON_EXE) eco/eco1_cones.py --old $(BACKEND_DIR)/1_synth.v --new $(ECO1_SYNTH)/1_synth.v \
 	    --layout $(BACKEND_DIR)/6_final.v --liberty $(ECO1_LIBERTY) --out $(ECO1_FLOW)/edits.tcl
 	$(call eco1_step,7_1_edit,ECO1_START_ODB=$(BACKEND_DIR)/6_final.odb ECO1_START_SPEF=$(BACKEND_DIR)/6_final.spef \
-	    ECO1_START_DIR=$(BACKEND_DIR) ECO1_EDITS=$(ECO1_FLOW)/edits.tcl \
+	    ECO1_START_DIR=$(BACKEND_DIR) ECO1_EDITS=$(ECO1_FLOW)/edits.tcl ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
 	    $(BACKEND_RUN) eco/eco1_edit.tcl)
 
 $(ECO1_FLOW)/7_2_route.odb $(ECO1_FLOW)/7_2_route.spef &: $(ECO1_FLOW)/route1.digest
 	$(call eco1_route,7_1_edit,7_2_route)
 
 $(ECO1_FLOW)/7_3_hold.odb: $(ECO1_FLOW)/hold.digest
-	$(call eco1_step,7_3_hold,ECO1_IN=7_2_route ECO1_OUT=7_3_hold ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
+	$(call eco1_step,7_3_hold,ECO1_IN=7_2_route ECO1_OUT=7_3_hold ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO1_HOLD_TRIGGER=$(ECO1_HOLD_TRIGGER) \
 	    $(BACKEND_RUN) eco/eco1_hold.tcl)
 
 $(ECO1_FLOW)/7_4_route.odb $(ECO1_FLOW)/7_4_route.spef &: $(ECO1_FLOW)/route2.digest

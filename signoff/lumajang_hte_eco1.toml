@@ -131,7 +131,18 @@ workload = "+test=workload"
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on release 1.0's routed layout"
+# The 62 gates of the old credit and framing cones that drive nothing
+# after the patch, and the new flop, which adds one sink to the tree
+except = ["u_parser.flit_restarted$_SDFFE_PP0P_",
+          "_47293_", "_47295_", "_47296_", "_47297_", "_47298_", "_47299_", "_47300_", "_47302_",
+          "_47303_", "_47304_", "_47305_", "_47306_", "_47307_", "_47308_", "_47309_", "_47310_",
+          "_47311_", "_47312_", "_47313_", "_47315_", "_47316_", "_47317_", "_47398_", "_47401_",
+          "_47402_", "_47403_", "_47404_", "_47405_", "_47406_", "_47407_", "_47408_", "_47409_",
+          "_47410_", "_47411_", "_47412_", "_47413_", "_47414_", "_47415_", "_47416_", "_47417_",
+          "_47418_", "_47419_", "_47420_", "_47421_", "_47422_", "_50439_", "_50440_", "_50441_",
+          "_51375_", "_51376_", "_51569_", "_51570_", "_51698_", "_51699_", "_51700_", "_51715_",
+          "_51716_", "_51717_", "_51718_", "_51726_", "_51727_", "_51728_"]
+reason = "release 1.1 is a functional ECO on release 1.0's routed layout, which removes the dead gates of the changed cones and clocks one new register"
 
 #----------------------------------------------------------
 # Targets of the ECO
