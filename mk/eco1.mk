@@ -159,8 +159,12 @@ ECO1_VIEWS   := $(MAKE) --no-print-directory -f eco/views.make THREADS=$(THREADS
 eco1-handoff: $(ECO1_FLOW)/6_final.gds
 	@$(ECO1_VIEWS) handoff
 
+# The views of 1.1 are read back, and their LEF pins must equal 1.0's.
 eco1-check-handoff: eco1-handoff
-	@$(ECO1_VIEWS) check-handoff
+	@failed=0; \
+	$(ECO1_VIEWS) check-handoff || failed=1; \
+	sh scripts/compare_lef_pins.sh $(HANDOFF_DIR)/lumajang_hte.lef $(ECO1_HANDOFF)/lumajang_hte.lef || failed=1; \
+	exit $$failed
 
 eco1-integration-report: eco1-handoff
 	@cp $(ECO1_SYNTH)/synth_stat.rpt $(ECO1_FLOW)/synth_stat.rpt

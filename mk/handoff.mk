@@ -57,7 +57,7 @@ HANDOFF_TIMER     := sta -no_init -no_splash -exit
 # target fails if any of them failed.
 check-handoff: $(HANDOFF_DIR)/manifest.txt
 	@failed=0; \
-	$(PYTHON_EXE) scripts/check_handoff.py --handoff $(HANDOFF_DIR) || failed=1; \
+	$(PYTHON_EXE) scripts/check_handoff.py --handoff $(HANDOFF_DIR) --def $(BACKEND_DIR)/6_final.def || failed=1; \
 	for mode in $(HANDOFF_MODES); do \
 	    for corner in SS FF; do \
 	        log=$(HANDOFF_DIR)/check_sdc_$${mode}_$$corner.log; \
