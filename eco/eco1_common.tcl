@@ -157,10 +157,12 @@ proc clear_touched {before} {
 }
 
 # A spacer goes back where it stood if its sites are free. The rest of its
-# span gets plain fillers, which carry only the rails. Decaps in a new
+# span gets plain fillers, which carry only the rails, and so do the free
+# sites of each hole, a removed cell given in the spacers' form, since an
+# n-well gap leaves the well beyond it without a tap. Decaps in a new
 # place beside an unchanged flop left one of its pins without access
 # (DRT-1231) in release 1.0's ECO.
-proc restore_spacers {spacers} {
+proc restore_spacers {spacers {holes {}}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set occupied {}
@@ -185,7 +187,7 @@ proc restore_spacers {spacers} {
     set filler_narrow [$db findMaster FILLERxp5_ASAP7_75t_L]
     set restored 0
     set filled   0
-    foreach spacer $spacers {
+    foreach spacer [concat $spacers $holes] {
         lassign $spacer name master_name x y orient
         set master [$db findMaster $master_name]
         set x_end  [expr {$x + [$master getWidth]}]
@@ -195,7 +197,7 @@ proc restore_spacers {spacers} {
                 if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} { lappend spans $span }
             }
         }
-        if {[llength $spans] == 0} {
+        if {[llength $spans] == 0 && [lsearch -exact $holes $spacer] < 0} {
             set inst [odb::dbInst_create $block $master $name]
             $inst setOrient $orient
             $inst setLocation $x $y
@@ -223,6 +225,7 @@ proc restore_spacers {spacers} {
             set cursor [expr {max($cursor, [lindex $span 1])}]
         }
     }
+
     global_connect
     return [list $restored $filled]
 }

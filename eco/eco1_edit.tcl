@@ -91,6 +91,7 @@ source $::env(ECO1_EDITS)
 #----------------------------------------------------------
 
 set removed {}
+set holes   {}
 while {[llength $loose_nets] > 0} {
     set net [lindex $loose_nets 0]
     set loose_nets [lrange $loose_nets 1 end]
@@ -113,6 +114,7 @@ while {[llength $loose_nets] > 0} {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
     }
     lappend removed [$inst getName]
+    lappend holes [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     foreach input $inputs {
@@ -270,7 +272,7 @@ set added [hold_fix $::env(ECO1_HOLD_MARGIN) $::env(ECO1_HOLD_MARGIN) $summary]
 legalize_changed $before
 set cleared [clear_touched $before]
 global_route -end_incremental
-lassign [restore_spacers $spacers] restored filled
+lassign [restore_spacers $spacers $holes] restored filled
 puts $summary [format "repair  %d delay cells, %d nets cleared, spacers restored %d of %d, fillers %d" \
     $added $cleared $restored [llength $spacers] $filled]
 eco_read_spef $::env(ECO1_START_SPEF)
