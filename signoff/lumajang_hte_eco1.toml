@@ -152,3 +152,29 @@ reason = "release 1.1 is a functional ECO on release 1.0's routed layout, which 
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
+
+# Frozen figures of the change (ECO plan, section 5). The patch adds 68
+# cells, and release 1.0 has 70 endpoints below the 12 ps hold margin at
+# FF, each mended by one delay cell, with room for a second round after
+# the route. It removes exactly the 62 dead gates. No start cell is moved
+# or resized. The nets of the new and re-connected pins, and the
+# neighbours that the router moves while routing them, bound the rest.
+[[goal]]
+figure = "cells_added"
+max = 160
+
+[[goal]]
+figure = "cells_removed"
+max = 62
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
