@@ -146,6 +146,26 @@ scripts and not the frozen design.
      - 0
      - 0
      - 40,859 cells, 55.82% (sign-off placement)
+   * - R13
+     - 7784b98 + eco/eco1_rtl.patch
+     - ECO trials on R12's database and sign-off of the trial
+     - +85.5 (sign-off +85.49)
+     - included
+     - 0
+     - +18.1 / +11.8 (sign-off)
+     - 0
+     - 0 (LVS wells failed, since mended)
+     - 40,938 cells, 55.84% (sign-off placement)
+   * - R14
+     - 7784b98 (commit 47275bc)
+     - clean make signoff of release 1.0 with --release
+     - +85.9 (sign-off +85.86)
+     - included
+     - 0
+     - +19.6 / +5.4 (sign-off)
+     - 0
+     - 0
+     - 40,859 cells, 55.82% (sign-off placement)
 
 R05 ran the clock-tree and routing scripts as they stood shortly before
 commit d258eea, which changed flow/cts.tcl again, so its figures are not
@@ -830,3 +850,112 @@ Every own check and failing case passed again, with the same figures as
 in section 2.15, and make exited with status 0 after 37 minutes. The CI
 entry point (.ci/run) passed on a clean clone of commit dc3eca1 in 10
 minutes.
+
+2.17 R13, ECO trials of release 1.1
+-----------------------------------
+
+R13 is a set of trials of the release 1.1 ECO stage, run by hand at four
+to six threads on R12's routed database, which equals release 1.0's. The
+netlist patch found 11 changed data pins, one new register and 67 gates to
+copy::
+
+    eco1_cones: 11 pins changed, 1 registers added, 67 gates copied, 76 gate inputs read from held nets
+
+A first comparison of the two synthesized netlists by the structure of
+each cone flagged 2,117 pins and 15,163 gates, because ABC maps the whole
+design again for a small change. Comparing the values of both netlists on
+8,192 shared random patterns found the eleven pins that the RTL changes,
+and sign-off's equivalence check proved every one of 7,085 registers on
+the edited database in 127 s.
+
+T1 repaired hold in the edit step with repair_timing to a 16 ps margin.
+It inserted 1,006 hold buffers and cleared 5,934 nets, yet the database
+read only +7.9 ps at FF on release 1.0's SPEF::
+
+    final |       0 |    1006 |            0 |    +1.3% |  16.000 |   0.000 | u_slot_xbar.data_read[180]$_DFF_P_/SI
+    expect   ss setup    97.4 hold    23.0  ff setup   355.5 hold     7.9  slew 0  cap 0
+
+The worst path, u_slot_xbar.data_check[333] to the scan input of
+u_egress.ready, read +7.9 ps with the SPEF and +16.0 ps with the placement
+estimate alone. Its data path is one short wire, and the difference lies
+in the clock network delays. repair_timing estimates every net from
+placement, clock nets included, so its margin does not hold on extracted
+parasitics. The same gap explains the 6 ps that R12's ECO lost between its
+12 ps margin and the expected line.
+
+T2 made the edit without hold repair, then routed and extracted. The
+route took 22.6 minutes for 136 nets and ended with 0 violations::
+
+    route   7_2_route: 136 nets to route, 216 clock nets keep their rule
+    route   7_2_route: 0 routing violations
+    routed   ss setup    85.3 hold    17.0  ff setup   355.3 hold     5.5  slew 0  cap 0
+
+T3 mended hold on the extraction of T2 with delay cells made in the
+database, since the resizer's insert_buffer stopped on SPEF nets
+(EST-0104). Its first version cleared every net of a flop behind a new
+cell, clock and scan enable included (814 nets), and clearing only the
+two nets of the moved pin left 72. The second route and extraction gave::
+
+    hold    73 delay cells, 72 nets cleared, spacers restored 66130 of 66244, fillers 206
+    expect   ss setup    85.3 hold    17.0  ff setup   355.3 hold    12.0  slew 0  cap 0
+    routed   ss setup    85.5 hold    16.5  ff setup   355.7 hold    11.6  slew 0  cap 0
+
+The sign-off command on T3 passed every check but LVS and the record,
+which the ECO's configuration did not have yet::
+
+    fail wells: 3 n-wells reach no tap (fill every row): 39.798,142.83 um, 39.123,141.21 um, 39.42,143.91 um
+
+The sites of the 62 removed gates were left empty, which broke the n-well
+rows. The edit step now fills them, and a re-run of the edit left the same
+3,434 row gaps (under blockages) as release 1.0. The frozen figures were
+141 cells added, 62 removed, none resized or moved and 675 nets rerouted,
+and hold at FF read +11.8 ps. Every own check passed on T3: the scan flush
+of 16 chains (chain 3 grew to 444 flops), the clock slew (42.6 ps at TT)
+and balance (-7.5 ps), the scan enable report and the hand-off checks,
+with the LEF pins equal to release 1.0's. The edit step now mends hold on
+release 1.0's SPEF as well, which took 73 delay cells to an expected
++12.0 ps, so that the second route has little or nothing to do.
+
+2.18 Model and bench of the release 1.1 rule
+--------------------------------------------
+
+``make model`` checks the rule of the port interface, section 9.1, in the
+pipeline model before the RTL change. The run at four sectors with class
+faults passes with the release 1.1 rule, and the same run with the
+release 1.0 rule stops on the new credit property::
+
+    model pipeline_framing: pass, 1804478 states, 11150215 rules fired in 134s
+    model pipeline_framing_release10: fails as expected (framing credit of the wrong class)
+    model pipeline_counted_framing: fails as expected (framing out of step)
+
+The counterexamples are bench cases in tests/cases/ (model_*.txt), and
+doc/model.rst gives every run. The release 1.1 bench (eco/eco1_tb.patch)
+predicts exact credits, and its index restart case asserts one credit for
+the one flit sent. ``make eco1-sim`` on the patched RTL passed all nine
+runs, with 20 framing cases in the errors run and 14 in the model run.
+The same bench on release 1.0's RTL failed three runs::
+
+    FAIL errors (0.105 s): ERROR cycle 1231: ingress credit of class 0 granted with none due (33 granted, 32 due)
+    FAIL credits (0.045 s): ERROR cycle 2118: ingress credit of class 1 granted with none due (84 granted, 83 due)
+    FAIL model (0.086 s): ERROR cycle 936: ingress credit of class 0 granted with none due (10 granted, 9 due)
+    ERROR cycle 1007: index restart: 2 request and 0 response framing credits, expected 1 and 0
+
+The sign-off command's bench check of the ECO's configuration on the
+patched copy passed 13 of 13 items in 200 s.
+
+2.19 R14, release 1.0 from a clean clone
+----------------------------------------
+
+R14 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a fresh clone
+of commit 47275bc in the project's workspace. That commit adds only the
+locked limits of the ECO to release 1.0's inputs. It built synthesis to
+GDS and the hand-off views and signed off in 2 hours 32 minutes, with
+exit status 0::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lumajang_hte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO stage summary equals R12's line for line, ending with
+``after    ss setup    85.9 hold    16.8  ff setup   355.5 hold     5.4``,
+and every own check and failing case passed with R12's figures. This is
+the build of release 1.0 from synthesis that R12 lacked.
