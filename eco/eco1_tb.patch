@@ -342,7 +342,7 @@
    // Resets
    //==========================================================
    task automatic clear_sender();
-@@ -820,6 +877,22 @@
+@@ -820,10 +877,46 @@
    //==========================================================
    // Run: errors
    //==========================================================
@@ -364,8 +364,32 @@
 +
    task automatic run_errors();
      limit_cycles = 12000;
++    crd_stall[1] = 1;
      bring_up();
-@@ -865,9 +938,7 @@
+ 
++    // The first response flit after reset waits in response slot 0 without
++    // egress credits while a CRC error in a request flit flags the second
++    // half of a header joined from the flit before. Only that request flit
++    // gets the flag, and the response flit leaves with its own flags.
++    source.valid_percent = 100;
++    source.fail_percent  = 0;
++    source.focus_percent = 100;
++    source.send_kinds(1, 32'h0000_0001, 0);
++    source.send_kinds(0, {SLOT_FIRST, 30'h0}, 0);
++    source.send_kinds(0, {30'h0, SLOT_SECOND}, 1);
++    source.valid_percent = 95;
++    source.fail_percent  = 8;
++    source.focus_percent = 0;
++    wait_sent();
++    cycles(30);
++    if (model.stored(1) != 1) complain($sformatf("%0d response flits stored, expected 1", model.stored(1)));
++    crd_stall[1] = 0;
++    settle("CRC error behind a held response flit");
++
+     // CRC errors in single flits and in each flit of a straddled pair
+     for (int c = 0; c < 2 + loop_bias; c++) begin
+       source.send_flit(c, 3, 50, 1, 0, 0);
+@@ -865,9 +958,7 @@
      source.send_flit(0, 2, 50, 0, 0, 0);
      source.send_sectors(1, 8'b11_10_01_00, 2, 1);
      source.send_flit(1, 2, 50, 0, 0, 0);
@@ -376,7 +400,7 @@
      source.send_flit(0, 2, 50, 0, 0, 0);
      source.send_sectors(1, 8'b11_10_01_00, 4, 1);
      source.send_sectors(0, 8'b11_10_01_10, 2, 0);
-@@ -886,6 +957,54 @@
+@@ -886,6 +977,54 @@
      source.send_kinds(1, {30'h0, SLOT_SECOND}, 0);
      settle("dropped flit between halves");
  
@@ -431,7 +455,7 @@
      // a CRC verdict that flags sector 0 of a flit while every entry of its
      // half is in use
      for (int c = 0; c < 2 + loop_bias; c++) begin
-@@ -1292,22 +1411,33 @@
+@@ -1292,22 +1431,33 @@
    endtask
  
    task automatic model_cases();
@@ -471,7 +495,7 @@
      // a straddled header across a dropped flit
      source.send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
      source.send_kinds(0, 32'h0, 0);
-@@ -1334,11 +1464,80 @@
+@@ -1334,11 +1484,80 @@
      end
      source.focus_percent = 0;
      settle("table write in a full stream");
@@ -552,7 +576,7 @@
      limit_cycles = 14000;
      bring_up();
      axi_ready_percent = 60;
-@@ -1346,12 +1545,17 @@
+@@ -1346,12 +1565,17 @@
      source.focus_route   = 0;
      source.focus_handle  = 1;
      source.focus_percent = 40;
@@ -572,7 +596,7 @@
                0: source.send_sectors($urandom_range(0, 1), 8'b11_10_01_00, $urandom_range(1, 3), 1);
                1: source.send_kinds($urandom_range(0, 1), {SLOT_FIRST, 30'h0}, 0);
                default: source.send_flit($urandom_range(0, 1), $urandom_range(0, 4), 70, $urandom_range(0, 19) == 0, 2);
-@@ -1401,6 +1605,7 @@
+@@ -1401,6 +1625,7 @@
        default:      complain($sformatf("unknown test %s", test_name));
      endcase
      model.report();
