@@ -13,3 +13,17 @@ lumajang_hte,setup_slack_ns,0.085859
 lumajang_hte,synth_cells,32931
 lumajang_hte,timed_endpoints,39655
 lumajang_hte,wire_length_um,352662
+lumajang_hte_eco1,bench_throughput_gbps,544
+lumajang_hte_eco1,cell_area_um2,6409.65
+lumajang_hte_eco1,core_area_um2,27556.6
+lumajang_hte_eco1,die_area_um2,29341.2
+lumajang_hte_eco1,excepted_endpoints,2190
+lumajang_hte_eco1,exceptions,7
+lumajang_hte_eco1,hold_slack_ns,0.01165
+lumajang_hte_eco1,max_delays_ns,3.941
+lumajang_hte_eco1,period_ns,0.941
+lumajang_hte_eco1,power_mw,132.772
+lumajang_hte_eco1,setup_slack_ns,0.086197
+lumajang_hte_eco1,synth_cells,32896
+lumajang_hte_eco1,timed_endpoints,39660
+lumajang_hte_eco1,wire_length_um,353853
