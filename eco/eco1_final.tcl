@@ -22,7 +22,10 @@ foreach lib [[ord::get_db] getLibs] {
 write_db [file join $eco_dir 6_final.odb]
 write_def [file join $eco_dir 6_final.def]
 write_verilog -remove_cells $physical_cells [file join $eco_dir 6_final.v]
+# The copy takes the date of its own writing, or make would find it older
+# than the stage's digest and run the stage again.
 file copy -force $spef [file join $eco_dir 6_final.spef]
+file mtime [file join $eco_dir 6_final.spef] [clock seconds]
 
 set_case_analysis 0 [get_ports scan_en]
 puts $summary [timing_line after]
