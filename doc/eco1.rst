@@ -154,20 +154,21 @@ base_layers   no      cells are added and removed, so the change is not
 
 The configuration's own targets are goals on the frozen figures, derived
 from the change as the table below shows. The trial on release 1.0's
-database (run R13) is given beside them.
+database (run R13) and the release build (run R15) are given beside them.
 
-==============  =====  =====  ===============================================
-Figure          Goal   R13    Derivation
-==============  =====  =====  ===============================================
-cells_added     160    141    68 patch cells, one delay cell for each of the
-                              70 endpoints of release 1.0 below 12 ps at FF,
-                              and room for a second hold round
-cells_removed   62     62     the dead gates of the changed cones
-cells_resized   0      0      no start cell is resized
-cells_moved     0      0      no start cell moves
-nets_rerouted   1,000  675    the nets of new and re-connected pins, and the
-                              neighbours that the router moves with them
-==============  =====  =====  ===============================================
+==============  =====  =====  =====  ==========================================
+Figure          Goal   R13    R15    Derivation
+==============  =====  =====  =====  ==========================================
+cells_added     160    141    141    68 patch cells, one delay cell for each
+                                     of the 70 endpoints of release 1.0 below
+                                     12 ps at FF, and room for a second round
+cells_removed   62     62     62     the dead gates of the changed cones
+cells_resized   0      0      0      no start cell is resized
+cells_moved     0      0      0      no start cell moves
+nets_rerouted   1,000  675    661    the nets of new and re-connected pins,
+                                     and the neighbours that the router
+                                     moves with them
+==============  =====  =====  =====  ==========================================
 
 A further goal holds the hold slack at FF to at least 10 ps (section 4).
 

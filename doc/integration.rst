@@ -13,10 +13,13 @@ runs on clk_core (941 ps) and clk_cfg (1,882 ps) from one source. What is
 seen at its ports is specified in the Lumajang-HTE port interface, and how
 it is built in the Lumajang-HTE design plan.
 
-Every measured figure in these notes comes from run R12, the release build
-of commit a604b81. R12 is a clean clone of commit 03ab138 built through the
-finishing stage and then moved to commit a604b81, which changed only the
-ECO stage, before the ECO stage ran. R12 gives SIGNOFF PASS. The outline,
+Every measured figure in sections 2 to 10 describes release 1.0 and comes
+from run R12, the release build of commit a604b81. R12 is a clean clone of
+commit 03ab138 built through the finishing stage and then moved to commit
+a604b81, which changed only the ECO stage, before the ECO stage ran. R12
+gives SIGNOFF PASS, and run R14, a clean build of release 1.0 from
+synthesis, repeats its figures. Section 11 gives what changes in release
+1.1, with figures from run R15. The outline,
 pins, straps, scan chains, instance counts and clock insertion delays are
 written by ``make integration-report`` to build/handoff/integration.rpt, so
 they can be read again on any later build. The other figures come from the
@@ -556,23 +559,86 @@ The following figures rest on models or samples and are estimates.
 10 Known weaknesses
 ===================
 
-Two weaknesses of the block are known and accepted. They are listed below.
+The weaknesses of the block that are known and accepted are listed below,
+with the release that they apply to.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 28 10 62
 
    * - Weakness
+     - Release
      - What the chip can see
    * - Extra ingress credit (Lumajang-HTE design review, DR-17)
+     - 1.0 only
      - A sector 1 to 3 whose index reads 0, for example after a bit error in
        the sector index, aborts its flit and returns one credit, then starts
        a flit that the port controller never paid for, whose abort returns a
        second credit. The port controller can then send a flit into a full
        half, which is dropped and counted in DROP_FULL. No stored flit is
-       corrupted.
+       corrupted. Release 1.1 closes it (section 11).
+   * - Two faults in one stream (port interface, section 9.1)
+     - 1.1
+     - Two wrong indices or class bits in one flit or in neighbouring flits
+       can lose one credit or return one too many, never more. DROP_FRAMING
+       rises in every such case, and a port reset restores the credits.
+   * - Pending header after a wrong class bit (DR-26)
+     - 1.0 and 1.1
+     - A class bit that is wrong can cancel a pending first half of the
+       other class, so that the straddled header leaves flagged invalid and
+       is counted in MALFORMED. No data of a stored flit changes.
    * - Surviving mutant (Lumajang-HTE run log, section 2.8)
+     - 1.0 and 1.1
      - One mutant of the sign-off draw survives. It inverts clk_core at the
        clock gate of class-buffer entry 20, so that entry's flags load half a
        cycle early. They are never read in a cycle in which they load, so no
        port shows it.
+
+11 Release 1.1
+==============
+
+Release 1.1 is a functional ECO on release 1.0's routed layout. It changes
+how ingress credits are returned after a framing error and nothing that the
+chip sees at the pins or in the floorplan.
+
+==========================  ================================================
+Item                        Release 1.1 against release 1.0
+==========================  ================================================
+Ports, pins, pin order      unchanged, and the LEF pins of the two releases
+                            are equal (make check-handoff)
+Outline, keep-outs, power   unchanged
+Clocks, resets, budgets     unchanged, with the same constraints
+Ingress credits             one for each flit sent after any single wrong
+                            index or class bit, or after one flit cut short
+                            (Lumajang-HTE port interface, section 9.1)
+Scan                        chain 3 holds 444 flops, the others as before
+Hold inside the block, FF   at least 10 ps (R15: +11.65 ps), for flat timing
+                            at the top
+==========================  ================================================
+
+DR-17 is closed in release 1.1. A sector 1 to 3 whose index reads 0 aborts
+its flit with one credit and starts a restarted flit, whose abort returns
+no credit. A sector 0 whose index reads 3 returns one credit, and a flipped
+class bit in sector 0 returns its credit in the class that was sent. Two
+faults in one flit or in neighbouring flits can still lose one credit or
+return one too many, and the port interface, section 9.1, lists the cases
+and how software recovers from them.
+
+The hand-off views of release 1.1 are written by ``make handoff`` to
+build/eco1/handoff with the same names as those of release 1.0, and
+``make check-handoff`` reads them back as section 9.2 describes. The
+Liberty arcs differ from release 1.0's only by the new delay cells on
+internal hold paths, which touch no port register. The figures of release
+1.1 in R15 are given below.
+
+=========================================  ================  ================
+Figure                                     Release 1.0       Release 1.1
+=========================================  ================  ================
+Setup at SS, func                          +85.9 ps          +86.2 ps
+Hold at FF                                 +5.4 ps           +11.65 ps
+Cells, sign-off placement                  40,859            40,938
+Instances added by the ECO                                   141
+Instances removed by the ECO                                 62
+Clock nets with the double-spacing rule    216               216
+=========================================  ================  ================
+

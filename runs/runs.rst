@@ -166,6 +166,16 @@ scripts and not the frozen design.
      - 0
      - 0
      - 40,859 cells, 55.82% (sign-off placement)
+   * - R15
+     - 7784b98 + eco/eco1_rtl.patch (commit 813c3a4)
+     - ECO of release 1.1 on R14's build, sign-off of both releases with --record, then --release
+     - +86.2 (sign-off +86.20)
+     - included
+     - 0
+     - +19.6 / +11.65 (sign-off)
+     - 0
+     - 0
+     - 40,938 cells, 55.84% (sign-off placement)
 
 R05 ran the clock-tree and routing scripts as they stood shortly before
 commit d258eea, which changed flow/cts.tcl again, so its figures are not
@@ -959,3 +969,43 @@ The ECO stage summary equals R12's line for line, ending with
 ``after    ss setup    85.9 hold    16.8  ff setup   355.5 hold     5.4``,
 and every own check and failing case passed with R12's figures. This is
 the build of release 1.0 from synthesis that R12 lacked.
+
+2.20 R15, release 1.1
+---------------------
+
+R15 continues R14's clone. The clone was moved to commit 747d9c5, which
+adds the release 1.1 ECO and changes no input of release 1.0's stages, and
+``make eco1-handoff THREADS=8`` built only the patched copy, its reference
+netlist, the ECO stage, its GDS and its views, in 42 minutes. The stage
+summary::
+
+    edit    68 cells added, 62 removed as dead logic, 1 new flops
+    repair  73 delay cells, 125 nets cleared, spacers restored 65897 of 66106, fillers 654
+    expect   ss setup    97.4 hold    16.8  ff setup   355.5 hold    12.0  slew 0  cap 0
+    route   7_2_route: 266 nets to route, 216 clock nets keep their rule
+    route   7_2_route: 0 routing violations
+    routed   ss setup    86.2 hold    17.0  ff setup   355.4 hold    11.7  slew 0  cap 0
+    route   7_4_route: 0 nets to route, 216 clock nets keep their rule
+
+The first route left no endpoint below the 10.5 ps trigger, so the hold
+step added nothing and the second route only extracted. The clone was then
+moved to commit f9bf0c1, whose only change is the bench case that kills
+the mutant of R13, and ``make eco1-src`` made the patched copy again. The
+sign-off command then ran with ``--record`` on each configuration, release
+1.0's alongside the ECO stage::
+
+    SIGNOFF PASS lumajang_hte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lumajang_hte_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.0's figures came out equal to R12's, so runs/signoff.csv kept
+its rows, and release 1.1's 14 figures were added (commit 4e28d74). The
+frozen check kept ports, pins, pin order, outline, placement and clock
+tree, with the 62 removed gates and the new flop excepted, and gave 141
+cells added, 62 removed, none resized or moved. Equivalence proved every
+one of 7,085 registers against the reference netlist. Of the mutants only
+R12's survivor 6 was left.
+
+When the release run started, make ran the ECO's final step again, because
+it had copied the SPEF with the route's date, older than its digest. The
+run was stopped, the step now dates its copy (commit 813c3a4), and the
+release run was started again on that commit.
