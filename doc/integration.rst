@@ -631,6 +631,10 @@ Liberty arcs differ from release 1.0's only by the new delay cells on
 internal hold paths, which touch no port register. The figures of release
 1.1 in R15 are given below.
 
+The hand-off SDCs of release 1.1 give sign-off's slacks in both modes at
+SS and FF, except the functional setup at FF, +349.284 ps against
++351.793 ps, since each SDC keeps the reference register chosen at SS.
+
 =========================================  ================  ================
 Figure                                     Release 1.0       Release 1.1
 =========================================  ================  ================

@@ -1009,3 +1009,52 @@ When the release run started, make ran the ECO's final step again, because
 it had copied the SPEF with the route's date, older than its digest. The
 run was stopped, the step now dates its copy (commit 813c3a4), and the
 release run was started again on that commit.
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on commit 813c3a4 ran
+the ECO's final step once more with the dated copy, rebuilt nothing else,
+and ran the sign-off command on both configurations side by side::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lumajang_hte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lumajang_hte_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check and failing case then passed on both layouts, and make
+exited with status 0 after 67 minutes. On release 1.1 the scan flush
+passed through all 16 chains of the ECO's netlist, chain 3 now holding 444
+flops, and the latency and four-state checks passed on the patched RTL::
+
+    check_scan PASS: 16 chains of up to 444 flops flush a 256-bit pattern
+    check_clock_balance: clk_core mean 350.7 ps, clk_cfg mean 343.5 ps, gap -7.2 ps, limit 30.0 ps
+    report_scan_enable: shift ff  loads 7190  nets 458  setup 6465.2 ps  hold 29.3 ps  worst slew 102.9 ps at load_slew537/A
+    compare_lef_pins PASS: 1256 pins of build/eco1/handoff/lumajang_hte.lef equal those of build/handoff/lumajang_hte.lef
+    check_handoff PASS: func ff read without a message, worst setup 349.284 ps, hold 11.650 ps
+
+The figures of both releases are compared below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.0 (R14)
+     - Release 1.1 (R15)
+   * - Setup at SS, sign-off
+     - +85.9 ps
+     - +86.2 ps
+   * - Hold at SS / FF, sign-off
+     - +19.6 / +5.4 ps
+     - +19.6 / +11.65 ps
+   * - Port registers to clock mean, func, SS
+     - 37.4 ps
+     - 37.3 ps
+   * - Cells, utilization
+     - 40,859, 55.82%
+     - 40,938, 55.84%
+   * - Power at TT (estimate)
+     - 132.76 mW
+     - 132.77 mW
+
+The CI entry point (.ci/run) passed on a clean clone of commit c493287 in
+14 minutes, with the ECO's lock, design and bench checks on the patched
+copy.

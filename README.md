@@ -25,7 +25,7 @@ and runs/runs.rst records the runs.
 | Version | Commit | Sign-off runs |
 |---|---|---|
 | 1.0 | 59a0346 | R12: SIGNOFF PASS with `--record`, then `--release` (16 of 16 figures matched). R14: a clean clone of 47275bc, which adds only the locked ECO limits, built from synthesis and gave SIGNOFF PASS with `--release`. R15 signed it off again beside 1.1. |
-| 1.1 | see Status | R15: the ECO of 1.1 on R14's build of 1.0, SIGNOFF PASS with `--record` |
+| 1.1 | the release commit named below | R15: the ECO of 1.1 on R14's build of 1.0, SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) on commit 813c3a4 |
 
 Release 1.1 returns exactly one ingress credit for each flit sent after any
 single wrong sector index or class bit, and after one flit cut short by
@@ -50,11 +50,15 @@ layout equivalent to the 1.1 RTL and holds it to 1.0's placement, pins,
 pin order, outline and clock tree, with the removed gates and the new flop
 excepted by name.
 
-R15 is the clean clone of R14, moved to the release 1.1 inputs (commit
-f9bf0c1), which change no input of 1.0's stages, so make rebuilt only the
-ECO of 1.1 and its views (42 minutes). The sign-off command gave SIGNOFF
-PASS on 1.0 again with `--record` (figures equal to R12's) and on 1.1 with
-`--record`. The release run of both follows in section R15 of the run log.
+R15 is the clean clone of R14, moved to the release 1.1 inputs, which
+change no input of 1.0's stages, so make built only the ECO of 1.1 and
+its views (42 minutes). The sign-off command gave SIGNOFF PASS on 1.0
+again with `--record` (figures equal to R12's) and on 1.1 with `--record`.
+Then `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on commit 813c3a4
+gave SIGNOFF PASS on both configurations, each with 16 of 16 recorded
+figures matched, passed every own check and failing case on both layouts
+and exited with status 0 after 67 minutes (runs/runs.rst, sections 2.19 and
+2.20). Every figure below comes from R12, R14 or R15 as its column says.
 
 | Target | Limit | Release 1.0 (R12, R14) | Release 1.1 (R15) | By |
 |---|---|---|---|---|
@@ -74,8 +78,8 @@ PASS on 1.0 again with `--record` (figures equal to R12's) and on 1.1 with
 | Frozen against 1.0 | ports, pins, order, outline, placement, clock tree | n/a | kept; 141 cells added, 62 removed, 0 moved or resized, 661 nets rerouted | sign-off frozen and goals |
 | Hand-off views | read as delivered | pass | pass, LEF pins equal to 1.0's | check-handoff |
 
-The ECO stage of R15 gives the slacks it expected beside those measured
-after routing:
+The worst hold path at FF of release 1.1 is +11.65 ps. The ECO stage of
+R15 gives the slacks it expected beside those measured after routing:
 
 | Slack | 1.0 | Expected by the edit | After the route | Sign-off |
 |---|---|---|---|---|
@@ -95,6 +99,13 @@ after routing:
 - The netlist patch is found by simulating both synthesized netlists on
   random patterns. Only sign-off's equivalence check proves it, and it
   passed on R13 and R15.
+- R15 is not a build of one commit from synthesis: R14 built release 1.0
+  from a clean clone of 47275bc, and the clone was then moved to the 1.1
+  commits, whose changes touch no input of 1.0's stages, as make's content
+  digests showed by rebuilding none of them.
+- The hand-off SDC of release 1.1 reads the functional setup at FF 2.5 ps
+  below sign-off (+349.284 ps against +351.793 ps), because it keeps the
+  reference register chosen at SS. Every other slack equals sign-off's.
 - One mutant of each sign-off draw survives: clk_core inverted at the clock
   gate of class-buffer entry 20, whose flags are never read in a cycle in
   which they load, so no port shows it. The R13 trial's draw for 1.1 also
