@@ -25,9 +25,11 @@ and runs/runs.rst records the runs.
 | Version | Commit | Sign-off runs |
 |---|---|---|
 | 1.0 | 59a0346 | R12: SIGNOFF PASS with `--record`, then `--release` (16 of 16 figures matched). R14: a clean clone of 47275bc, which adds only the locked ECO limits, built from synthesis and gave SIGNOFF PASS with `--release`. R15 signed it off again beside 1.1. |
-| 1.1 | the release commit named below | R15: the ECO of 1.1 on R14's build of 1.0, SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) on commit 813c3a4 |
+| 1.1 | 9bce391 | R15: the ECO of 1.1 on R14's build of 1.0, SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) on commit 813c3a4 |
 
-Release 1.1 returns exactly one ingress credit for each flit sent after any
+Release 1.1 is commit 9bce391, which changes no input of the build after
+813c3a4, which R15 built. It adds R15's record, its routed picture and the
+documents. Release 1.1 returns exactly one ingress credit for each flit sent after any
 single wrong sector index or class bit, and after one flit cut short by
 the port controller (port interface, section 9.1). It closes DR-17, the
 extra credit of release 1.0. No port, pin, clock or budget changes.
