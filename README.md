@@ -28,7 +28,7 @@ and runs/runs.rst records the runs.
 | 1.1 | 9bce391 | R15: the ECO of 1.1 on R14's build of 1.0, SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) on commit 813c3a4 |
 
 Release 1.1 is commit 9bce391, which changes no input of the build after
-813c3a4, which R15 built. It adds R15's record, its routed picture and the
+813c3a4, which R15 built. It adds the routed picture of 1.1 and the
 documents. Release 1.1 returns exactly one ingress credit for each flit sent after any
 single wrong sector index or class bit, and after one flit cut short by
 the port controller (port interface, section 9.1). It closes DR-17, the
