@@ -148,7 +148,7 @@ foreach inst $new_cells {
 }
 puts $summary [format "spare   farthest cell from its group's point: %s at %.2f um" $worst_name \
     [expr {$worst / double($dbu)}]]
-if {$worst > 6.0 * $dbu} { error "eco2: $worst_name was legalized more than 6 um from its group's point" }
+if {$worst > 10.0 * $dbu} { error "eco2: $worst_name was legalized more than 10 um from its group's point" }
 
 set cleared [clear_touched $before]
 global_route -end_incremental

@@ -1,11 +1,12 @@
 #==========================================================
-# views.make : hand-off views and reports of release 1.1
+# views.make : hand-off views and reports of an ECO release
 #==========================================================
 # make -f eco/views.make, from the project root. It reads the finished
-# ECO layout in build/eco1/flow and builds nothing before it, so it never
+# ECO layout in VIEWS_FLOW and builds nothing before it, so it never
 # reaches release 1.0's flow rules.
 
-BACKEND_DIR  := build/eco1/flow
+VIEWS_FLOW   ?= build/eco1/flow
+BACKEND_DIR  := $(VIEWS_FLOW)
 BACKEND_LEF  := build/tech/asap7_tech_7m.lef
 THREADS      ?= 8
 PYTHON_EXE   ?= python3

@@ -1,0 +1,248 @@
+=========================================
+Lumajang-HTE release 1.2 spare plan
+=========================================
+
+1 Purpose
+=========
+
+Release 1.2 is release 1.1 with spare cells. Releases 1.0 and 1.1 hold no
+spare cell, so any fix found after the block is in silicon would change
+every mask. With the spare groups of this plan, a fix of the size and kind
+of release 1.1's change can be made in the metal and via layers alone.
+The function does not change, and the design, the testbench and the
+reference netlist are those of release 1.1.
+
+The groups are added to release 1.1's routed layout by a scripted ECO
+stage (make eco2). The stage only takes fillers and decaps out of their
+sites, so no cell of 1.1 is moved, resized or removed, and only the new
+tie nets and the clock leaves of the spare flops are routed.
+
+2 Mix
+=====
+
+The kit of one group is derived from the changes this design has needed
+and from the logic it holds.
+
+- Release 1.1's change copied 67 gates and one register. Of the gates, 9
+  were XNOR2 and 4 XOR2 (the CRC and framing compare), 26 were AND, OR and
+  AND-OR forms (OA21, AO21, AND3, OA211, OR3 and wider), 5 NAND2, 4 NOR2,
+  5 inverters and 4 majority gates. Mapped onto inverting gates, the AND-OR
+  forms become AOI21/OAI21 and AOI22/OAI22 with inverters and NAND2/NOR2.
+- The hold repair of both ECOs used delay cells only (HB1 to HB4, 73 in
+  1.1). A metal-only fix that adds a short path can mend hold only with
+  spare delay cells and buffers, so each group has one HB1 and one HB4.
+- The logic held in the layout is mostly XNOR2 (8,708 CRC cells), AO21
+  and OAI21 (credit counters and the framing state machine), AND2/OR2
+  (slot multiplexers) and scan flops (7,081, every register of the AXI
+  slave and the datapath). The new register of 1.1 became an SDFH flop,
+  so each group has one.
+
+The kit is listed in the table below (eco/eco2_kit.txt). Its inputs are
+tied to the level that turns off the series stack of the cell, which
+gives its lowest leakage: NOR2 and the OAI cells to TIEHI, every other
+cell to TIELO.
+
+======  ======================  =====  ======  ===========================
+Type    Cell                    Count  Tie     Reason
+======  ======================  =====  ======  ===========================
+inv     INVx1_ASAP7_75t_L       3      low     polarity of any mapping
+nand2   NAND2x1_ASAP7_75t_L     3      low     base gate of AND forms
+nor2    NOR2x1_ASAP7_75t_L      3      high    base gate of OR forms
+aoi21   AOI21x1_ASAP7_75t_L     2      low     AO21 and OA21 forms
+oai21   OAI21x1_ASAP7_75t_L     2      high    AO21 and OA21 forms
+aoi22   AOI22x1_ASAP7_75t_L     1      low     two-way multiplexer
+oai22   OAI22x1_ASAP7_75t_L     1      high    two-way multiplexer
+xor2    XOR2x2_ASAP7_75t_L      1      low     CRC and compare
+xnor2   XNOR2x2_ASAP7_75t_L     2      low     CRC and compare
+buf     BUFx2_ASAP7_75t_L       1      low     repeater for a long fix wire
+hb1     HB1xp67_ASAP7_75t_L     1      low     hold delay
+hb4     HB4xp67_ASAP7_75t_L     1      low     hold delay
+sdfh    SDFHx1_ASAP7_75t_L      1      low     new register
+tielo   TIELOx1_ASAP7_75t_L     1      n/a     tie of the group, and a 0
+tiehi   TIEHIx1_ASAP7_75t_L     1      n/a     tie of the group, and a 1
+======  ======================  =====  ======  ===========================
+
+Every cell is LVT, the base library of the layout. The logic gates have
+the x1 drive, the smallest that the layout itself uses for these
+functions and strong enough for the wire of a fix (section 4). XOR2 and
+XNOR2 have the x2 drive of the 8,708 CRC cells, so a spare can replace
+one of them without changing its delay. HB1 and HB4 are the smallest and
+largest delay cells that the hold repair of 1.1 used. SDFHx1 is the only
+scan flop of the kit. A group is 9.558 um wide in total (177 sites).
+
+3 Amount
+========
+
+The plan has 54 groups, so 1,188 spare cells and 108 tie cells, 1,296 in
+all. Each group holds 21 logic gates and one flop, so two changes of the
+size of release 1.1's (67 gates and one register, about 80 gates once
+mapped onto the kit) need the spares of eight groups, which is what
+the groups within 25 um of a point of the parser hold (section 4). The
+mapping study (section 9) measures it.
+
+The following table gives the share of the spares.
+
+=====================================  ===================================
+Figure                                 Value
+=====================================  ===================================
+Cells added                            1,296 (1,188 spare, 108 tie)
+Share of the placed cells of 1.1       3.2% of 40,938 (taps aside)
+Area of the cells added                139.4 um2
+Share of the sites of fillers and      1.8% of the 7,650 um2 that fillers
+decaps in 1.1                          and decaps hold
+Leakage at TT                          1.4 uW (Liberty average over the
+                                       input states)
+=====================================  ===================================
+
+4 Placement
+===========
+
+The groups stand on a grid of 17 um by 17.5 um over the standard-cell
+area, and two more lie in each channel between the lane macro rows
+(eco/eco2_groups.txt, written by eco/eco2_groups.tcl). A grid point is kept
+where it lies on a row, outside every macro and its halo, and where the
+fillers and decaps within 6 um hold four times the sites of a group. The
+groups thus follow the data flow of the floorplan. The ingress, parser and
+CRC logic lies west and in the middle, the class-buffer control around the
+buffer macros, the lane logic on the west side of the table macros, and
+the AXI slave and table write logic near the north edge.
+
+The spacing follows from the delay of the wire that a fix adds at SS. A
+fix through a spare that lies D um from the logic it changes adds about 2D
+um of wire, at 0.173 fF/um. An x1 gate drives it at 5.1 ps/fF at SS
+(NAND2x1, from the kit's SS Liberty), and the gate itself adds about 12 ps,
+so the fix costs about 12 + 1.76 D ps. The plan bounds D at 24 um for every
+register and gate, which costs 54 ps, and at 16 um for 95% of them, which
+costs 40 ps. The worst setup slack of release 1.1 at SS is 86.2 ps, and
+90% of its 16,243 endpoints have more than 305 ps, so a fix through a spare
+fits in the slack of a typical path with room left for a second level of
+logic. On the grid, the farthest point from its nearest group is 17.25 um
+away, and legalization spreads a group's cells over up to 10 um around its
+point, which the bound of 24 um allows for.
+
+Groups are placed only in the free sites of release 1.1. The stage removes
+every filler and decap, places each group's cells at its point, and
+legalizes them with every other cell locked. Every filler and decap whose
+sites stay free goes back, and the rest of its span gets plain fillers,
+so every n-well tap keeps its well (run R13 lost LVS when a gap broke a
+well). The macro channels hold no rows, and the layout has no strap
+keep-out, so no group can land in either.
+
+5 Connections
+=============
+
+Each group has its own TIELO and TIEHI cell, on the nets spare_gNN_lo and
+spare_gNN_hi. Every spare input is tied through them, and every spare
+output is left unconnected, so a metal fix cuts a tie and joins a
+signal.
+
+The spare flop is clocked. Its CLK pin is on the leaf net of the nearest
+register that an ungated register leaf clocks (clk_core's register tree or
+clk_cfg's), so a fix through it changes no clock wire. Its D, SI and SE
+pins are tied low. This has the following effects.
+
+- Clock tree. Each of the 54 flops adds one sink to a leaf, about 0.6 fF
+  of pin and the wire to it. The leaf nets that gain a sink are routed
+  again, and keep their double-spacing rule.
+- Sign-off. The flops are timed from the start. Their data pins are
+  constant, so they add no path. The frozen clock_tree, netlist and logic
+  items name them as exceptions (section 7).
+- Scan. Spare flops are on no chain, and the chains of 1.1 are unchanged.
+  A fix that uses one stitches it into a chain, as 1.1 did with its new
+  register.
+- Power. Each flop adds its clock pin power, and every spare its leakage
+  (section 3).
+
+6 Names and groups
+==================
+
+Every cell of group NN is named spare_gNN_TYPE_I (spare_g12_nand2_0, for
+example), and its tie cells spare_gNN_tielo and spare_gNN_tiehi. The
+hand-off spare map (make handoff) lists every spare and tie cell with its
+group, type, place and tie net. The groups are listed in the table
+below by region, each with its point in um.
+
+=============  ============================================================
+Region         Groups
+=============  ============================================================
+class_buffer   g01 (8.0, 8.8), g02 (76.0, 8.8), g03 (8.0, 26.2),
+               g04 (76.0, 26.2), g05 (8.0, 43.8), g06 (76.0, 43.8),
+               g07 (8.0, 61.2), g08 (76.0, 61.2)
+ingress_west   g09 (8.0, 78.8), g14 (8.0, 96.2), g19 (8.0, 113.8),
+               g24 (8.0, 131.2), g29 (8.0, 148.8), g34 (8.0, 166.2)
+parser_core    g10 (25.0, 78.8), g11 (42.0, 78.8), g12 (59.0, 78.8),
+               g15 (25.0, 96.2), g16 (42.0, 96.2), g17 (59.0, 96.2),
+               g20 (25.0, 113.8), g21 (42.0, 113.8), g22 (59.0, 113.8),
+               g25 (25.0, 131.2), g26 (42.0, 131.2), g27 (59.0, 131.2),
+               g30 (25.0, 148.8), g31 (42.0, 148.8), g32 (59.0, 148.8),
+               g35 (25.0, 166.2), g36 (42.0, 166.2), g37 (59.0, 166.2)
+lane_west      g13 (76.0, 78.8), g18 (76.0, 96.2), g23 (76.0, 113.8),
+               g28 (76.0, 131.2), g33 (76.0, 148.8), g38 (76.0, 166.2)
+cfg_north      g39 (8.0, 183.8), g40 (25.0, 183.8), g41 (42.0, 183.8),
+               g42 (59.0, 183.8), g43 (76.0, 183.8), g44 (8.0, 201.2),
+               g45 (25.0, 201.2), g46 (42.0, 201.2), g47 (59.0, 201.2),
+               g48 (76.0, 201.2)
+lane_channel   g49 (103.0, 51.2), g50 (120.6, 51.2), g51 (103.0, 104.9),
+               g52 (120.6, 104.9), g53 (103.0, 158.7), g54 (120.6, 158.7)
+=============  ============================================================
+
+7 Stage and sign-off figures
+============================
+
+The stage (mk/eco2.mk) has three steps, each with its own database in
+build/eco2/flow.
+
+==========  ==================================================================
+Step        Work
+==========  ==================================================================
+8_1_spares  Places and ties the groups, and hangs the spare flops on their
+            leaves (eco/eco2_spares.tcl).
+8_2_route   Routes the tie nets and the leaves that gained a sink, and
+            extracts (1.1's route step).
+6_final     Writes the database, DEF, netlist and SPEF (1.1's final step).
+==========  ==================================================================
+
+Then make eco2-check times the layout in both modes at SS, TT and FF and
+fails where any limit of release 1.0 is missed or hold at FF is below
+10 ps.
+
+The sign-off configuration lumajang_hte_eco2 includes the locked limits of
+release 1.2, which equal those of 1.0. Its [frozen] table starts from 1.1's
+final database and keeps ports, pins, pin order, outline, placement,
+netlist, logic and the clock tree, with the spare and tie cells as its
+only exception. The base layers are left out, because fillers and decaps
+give up their sites. Its goals on the frozen figures follow from the
+plan.
+
+- Cells added exactly 1,296, and cells removed, moved and resized 0.
+- Nets rerouted at most 500. The stage routes 108 tie nets and up to 54
+  clock leaves. Release 1.1's route rerouted 2.5 nets for each net it
+  routed (661 for 266), which gives 405 here, and the bound leaves 25%
+  above that.
+- Hold at FF at least 10 ps, as in release 1.1.
+
+8 Metal-only fix
+================
+
+A fix through the spares is made on release 1.2's final database. The
+changed logic is mapped onto the kit, each gate is given a free spare near
+the logic it joins, and each used spare input is taken off its tie net and
+joined to its signal. The spare outputs then drive the changed pins. Only
+the changed nets lose their wires and are routed again, and the base
+layers stay as they are. Hold on a new short path is mended with the spare
+HB1, HB4 and BUFx2 cells of the nearest groups.
+
+9 Measures
+==========
+
+Two project scripts measure the plan on the final database.
+
+- scripts/report_spares.py counts the spares by type and region, checks
+  every group against the kit and its ties, and gives for every register
+  and every gate the distance to the nearest spare of each type, worst and
+  95th percentile. It fails where a count or a bound of section 4 is not
+  met.
+- eco/eco2_study.py maps release 1.1's changed cones again onto the kit,
+  assigns each gate to a free spare near its logic, and estimates setup at
+  SS and hold at FF on the paths through the spares. It does so twice
+  without reusing a spare.
