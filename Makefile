@@ -18,7 +18,7 @@ include $(sort $(wildcard mk/*.mk))
 #----------------------------------------------------------
 # Continuous integration
 #----------------------------------------------------------
-ci: check-rtl eco1-ci check-latency check-xprop place early check-floorplan flow-cases
+ci: check-rtl eco1-ci eco2-ci check-latency check-xprop place early check-floorplan flow-cases
 
 check-rtl:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci-rtl -j $(THREADS)
@@ -27,6 +27,10 @@ check-rtl:
 eco1-ci: eco1-src
 	$(SIGNOFF) run signoff/lumajang_hte_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1 -j $(THREADS)
 
+# Release 1.2 has 1.1's function, design and bench
+eco2-ci: eco1-src
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff-ci-eco2 -j $(THREADS)
+
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/4_place.odb
 
@@ -34,25 +38,33 @@ early: place
 # Sign-off from a clean checkout
 #----------------------------------------------------------
 # The whole flow of release 1.0 to GDS and the hand-off views, then the
-# ECO of release 1.1 and its views. The sign-off command runs on both
-# configurations side by side, and then the project's own checks of what
-# sign-off does not measure run on both layouts.
+# ECO of release 1.1, the spare stage of release 1.2 and their views. The
+# sign-off command runs on the three configurations side by side, and then
+# the project's own checks of what sign-off does not measure run on every
+# layout.
 signoff: gds handoff
 	$(MAKE) --no-print-directory signoff-run
 
-# The views of both releases, each read back by its own check
-handoff: eco1-handoff
-check-handoff: eco1-check-handoff
+# The views of every release, each read back by its own check
+handoff: eco1-handoff eco2-handoff
+check-handoff: eco1-check-handoff eco2-check-handoff
+
+# Three sign-off runs share the cores.
+SIGNOFF_JOBS ?= 5
 
 signoff-run:
 	@failed=""; mkdir -p build; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff-1.0.log 2>&1 & first=$$!; \
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff-1.1.log 2>&1 & second=$$!; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-1.0.log 2>&1 & first=$$!; \
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-1.1.log 2>&1 & second=$$!; \
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-1.2.log 2>&1 & third=$$!; \
 	wait $$first || failed="$$failed signoff-1.0"; \
 	wait $$second || failed="$$failed signoff-1.1"; \
-	cat build/signoff-1.0.log build/signoff-1.1.log; \
+	wait $$third || failed="$$failed signoff-1.2"; \
+	cat build/signoff-1.0.log build/signoff-1.1.log build/signoff-1.2.log; \
 	for check in check-latency check-xprop own-checks check-clocks report-scan-enable check-selftest backend-cases check-handoff handoff-cases integration-report integration-cases \
-	             eco1-check-rtl eco1-own-checks eco1-check-clocks eco1-report-scan-enable eco1-integration-report; do \
+	             eco1-check-rtl eco1-own-checks eco1-check-clocks eco1-report-scan-enable eco1-integration-report \
+	             eco2-check eco2-own-checks eco2-check-clocks eco2-report-scan-enable eco2-integration-report \
+	             eco2-report-spares eco2-study eco2-cases; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

@@ -12,7 +12,10 @@ covers it. DR-11 to DR-16 come from the review of the changes that removed
 the park register, and DR-19 to DR-25 from the review of the closure and the
 hand-off views. DR-26 to DR-29 come from the review of the release 1.1
 framing rule and its ECO plan, made before the rule's RTL was synthesized
-into the layout, and DR-17 is closed by release 1.1.
+into the layout, and DR-17 is closed by release 1.1. DR-30 to DR-38 come
+from the review of the release 1.2 spare plan, made on its first placed
+database before the stage was routed, and DR-39 from the first round of
+its mapping study.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +276,89 @@ into the layout, and DR-17 is closed by release 1.1.
      - The ECO's configuration has a goal of at least 10 ps on the hold
        slack, and the stage lists each endpoint that it leaves below 12 ps.
      - ``signoff run signoff/lumajang_hte_eco1.toml`` (goals)
+   * - DR-30
+     - Between the two rows of buffer macros no grid point survives, so
+       605 cells of that strip (98 of them slot crossbar registers) lay
+       40.7 to 43.6 um from the nearest spare of each type, above the
+       24 um bound of the first plan.
+     - high
+     - Two groups stand in the strip (g55, g56), where the fillers and
+       decaps hold a group's sites once. The bound is restated as the
+       grid's 17.25 um plus the 10 um spread of legalization.
+     - scripts/report_spares.py on the final database (make
+       eco2-report-spares)
+   * - DR-31
+     - A group of the first plan held 15 multi-input cells, so two changes
+       of 1.1's size (at least 82 multi-input cells each) needed 11 groups,
+       and only four lay within 25 um of a parser point.
+     - high
+     - The kit follows the mapping of 1.1's cones onto the spare types
+       (118 gates, mostly NAND2, NOR2 and OAI21) and holds 33 logic cells.
+       The mapping study measures the fit.
+     - eco/eco2_study.py (make eco2-study)
+   * - DR-32
+     - Spare flops hung on the nearest leaf net hung 27 to 62 um of clock
+       stub on the leaves of the lane channel groups, which moved 1.1's
+       sinks by up to 7.5 ps and took hold at FF on leaf 47 from 15.8 to
+       7.9 ps on the placement estimate.
+     - high
+     - The spare flop stands beside a named register of an ungated leaf
+       within 20 um of its group and shares its leaf. Groups with no such
+       register have no flop.
+     - make eco2-check (hold at FF of at least 10 ps) and the sign-off
+       goal on hold
+   * - DR-33
+     - The delay that the first plan gave a fix (12 + 1.76 D ps) was below
+       the kit's SS Liberty, which gives 63.6 ps for a NAND2x1 at D = 24
+       um against 54 ps, before wire resistance, derate and a second cell.
+     - medium
+     - Section 4 takes its figures from the Liberty tables and sets the
+       bound against the slack of a typical path.
+     - Spare plan, section 4
+   * - DR-34
+     - The nearest spare flop of 64 clk_core registers of lane 0 and the
+       table control near the north edge is on clk_cfg.
+     - medium
+     - The plan states that a spare flop takes the domain of the register
+       beside it, and the mapping study takes a flop of the register's own
+       domain.
+     - eco/eco2_study.py
+   * - DR-35
+     - The make rules called scripts/report_spares.py and
+       eco/eco2_study.py, which did not exist yet.
+     - medium
+     - Both scripts, each with a failing case.
+     - make check-selftest
+   * - DR-36
+     - AOI21 tied low leaks 1,073 pW at TT against 449 pW tied high, and
+       OAI21 tied high 1,262 pW against 551 pW tied low.
+     - low
+     - AOI21 is tied high and OAI21 low.
+     - eco/eco2_kit.txt, scripts/report_spares.py (tie levels)
+   * - DR-37
+     - The plan said the macro channels hold no rows, but the lane
+       channels are 11.7 um tall and hold 172 rows, 390 cells and 216
+       taps.
+     - low
+     - Section 4 describes the real keep-outs (5 um pin channel and 1 um
+       halo) and the rows of the channels.
+     - Spare plan, section 4
+   * - DR-38
+     - The bound on rerouted nets did not follow from its own arithmetic.
+     - low
+     - Section 7 derives it again for the final plan.
+     - Spare plan, section 7
+   * - DR-39
+     - read_spef in this OpenROAD drops the placement estimate of every net
+       it does not hold, so a net made after the SPEF was written is timed
+       with no wire. The stage's expect line and 1.1's hold round on the
+       edit's nets rest on it.
+     - low
+     - The mapping study times its nets from a SPEF merged with their
+       estimate. The expect lines of both stages are only a first look,
+       since each route step extracts and times again. The scripts of
+       release 1.1 stay frozen.
+     - Route step of each stage (extracted timing), sign-off
    * - DR-17 (closed)
      - See DR-17 above.
      - medium

@@ -26,33 +26,35 @@ and from the logic it holds.
 - Release 1.1's change copied 67 gates and one register. Of the gates, 9
   were XNOR2 and 4 XOR2 (the CRC and framing compare), 26 were AND, OR and
   AND-OR forms (OA21, AO21, AND3, OA211, OR3 and wider), 5 NAND2, 4 NOR2,
-  5 inverters and 4 majority gates. Mapped onto inverting gates, the AND-OR
-  forms become AOI21/OAI21 and AOI22/OAI22 with inverters and NAND2/NOR2.
+  5 inverters and 4 majority gates. Mapped again onto the inverting gates
+  of the kit (section 9), the same cones take 118 gates: 35 NAND2, 22
+  NOR2, 18 OAI21, 18 inverters, 13 AOI21, 6 XOR2, 3 XNOR2 and 3 AOI22 or
+  OAI22. The kit follows that mix, so that one cone fits in one group.
 - The hold repair of both ECOs used delay cells only (HB1 to HB4, 73 in
   1.1). A metal-only fix that adds a short path can mend hold only with
-  spare delay cells and buffers, so each group has one HB1 and one HB4.
+  spare delay cells and buffers, so each group has one HB1, one HB4 and a
+  BUFx2.
 - The logic held in the layout is mostly XNOR2 (8,708 CRC cells), AO21
-  and OAI21 (credit counters and the framing state machine), AND2/OR2
+  and OAI21 (credit counters and the framing state machine), AND2 and OR2
   (slot multiplexers) and scan flops (7,081, every register of the AXI
   slave and the datapath). The new register of 1.1 became an SDFH flop,
   so each group has one.
 
 The kit is listed in the table below (eco/eco2_kit.txt). Its inputs are
-tied to the level that turns off the series stack of the cell, which
-gives its lowest leakage: NOR2 and the OAI cells to TIEHI, every other
-cell to TIELO.
+tied to the level that gives the lowest leakage in the kit's TT Liberty:
+NOR2, OAI22 and AOI21 to TIEHI, every other cell to TIELO.
 
 ======  ======================  =====  ======  ===========================
 Type    Cell                    Count  Tie     Reason
 ======  ======================  =====  ======  ===========================
-inv     INVx1_ASAP7_75t_L       3      low     polarity of any mapping
-nand2   NAND2x1_ASAP7_75t_L     3      low     base gate of AND forms
-nor2    NOR2x1_ASAP7_75t_L      3      high    base gate of OR forms
-aoi21   AOI21x1_ASAP7_75t_L     2      low     AO21 and OA21 forms
-oai21   OAI21x1_ASAP7_75t_L     2      high    AO21 and OA21 forms
+inv     INVx1_ASAP7_75t_L       5      low     polarity of any mapping
+nand2   NAND2x1_ASAP7_75t_L     7      low     base gate of AND forms
+nor2    NOR2x1_ASAP7_75t_L      5      high    base gate of OR forms
+aoi21   AOI21x1_ASAP7_75t_L     3      high    AO21 and OA21 forms
+oai21   OAI21x1_ASAP7_75t_L     4      low     AO21 and OA21 forms
 aoi22   AOI22x1_ASAP7_75t_L     1      low     two-way multiplexer
 oai22   OAI22x1_ASAP7_75t_L     1      high    two-way multiplexer
-xor2    XOR2x2_ASAP7_75t_L      1      low     CRC and compare
+xor2    XOR2x2_ASAP7_75t_L      2      low     CRC and compare
 xnor2   XNOR2x2_ASAP7_75t_L     2      low     CRC and compare
 buf     BUFx2_ASAP7_75t_L       1      low     repeater for a long fix wire
 hb1     HB1xp67_ASAP7_75t_L     1      low     hold delay
@@ -68,65 +70,82 @@ functions and strong enough for the wire of a fix (section 4). XOR2 and
 XNOR2 have the x2 drive of the 8,708 CRC cells, so a spare can replace
 one of them without changing its delay. HB1 and HB4 are the smallest and
 largest delay cells that the hold repair of 1.1 used. SDFHx1 is the only
-scan flop of the kit. A group is 9.558 um wide in total (177 sites).
+scan flop of the kit. A group is 13.74 um wide in total (254 sites).
 
 3 Amount
 ========
 
-The plan has 54 groups, so 1,188 spare cells and 108 tie cells, 1,296 in
-all. Each group holds 21 logic gates and one flop, so two changes of the
-size of release 1.1's (67 gates and one register, about 80 gates once
-mapped onto the kit) need the spares of eight groups, which is what
-the groups within 25 um of a point of the parser hold (section 4). The
-mapping study (section 9) measures it.
+The plan has 56 groups. Each holds 33 logic cells and two tie cells, and
+49 of them a spare flop, so 2,009 cells are added in all: 1,897 spares
+and 112 tie cells. Two changes of the size of release 1.1's take 236
+gates once mapped onto the kit, which is the logic of eight groups. The
+mapping study (section 9) measures whether they fit near the logic that
+they change.
 
 The following table gives the share of the spares.
 
 =====================================  ===================================
 Figure                                 Value
 =====================================  ===================================
-Cells added                            1,296 (1,188 spare, 108 tie)
-Share of the placed cells of 1.1       3.2% of 40,938 (taps aside)
-Area of the cells added                139.4 um2
-Share of the sites of fillers and      1.8% of the 7,650 um2 that fillers
+Cells added                            2,009 (1,897 spare, 112 tie)
+Share of the placed cells of 1.1       4.9% of 40,938 (taps aside)
+Area of the cells added                205.2 um2
+Share of the sites of fillers and      2.7% of the 7,650 um2 that fillers
 decaps in 1.1                          and decaps hold
-Leakage at TT                          1.4 uW (Liberty average over the
-                                       input states)
+Leakage at TT                          about 2 uW (the Liberty average
+                                       over the input states, above the
+                                       leakage of the tied states)
 =====================================  ===================================
 
 4 Placement
 ===========
 
 The groups stand on a grid of 17 um by 17.5 um over the standard-cell
-area, and two more lie in each channel between the lane macro rows
-(eco/eco2_groups.txt, written by eco/eco2_groups.tcl). A grid point is kept
-where it lies on a row, outside every macro and its halo, and where the
-fillers and decaps within 6 um hold four times the sites of a group. The
-groups thus follow the data flow of the floorplan. The ingress, parser and
-CRC logic lies west and in the middle, the class-buffer control around the
-buffer macros, the lane logic on the west side of the table macros, and
-the AXI slave and table write logic near the north edge.
+area. Channel points are added where the grid misses a row of logic: two
+in each channel between the lane macro rows, and two in the strip between
+the upper and lower rows of buffer macros (eco/eco2_groups.txt, written by
+eco/eco2_groups.tcl). A grid point is kept where it lies on a row, outside
+every macro and its halo, and where the fillers and decaps within 6 um
+hold four times the sites of a group. A channel point needs them once.
+The groups thus follow the data flow of the floorplan. The ingress, parser
+and CRC logic lies west and in the middle, the class-buffer control
+around and between the buffer macros, the lane logic on the west side of
+the table macros, and the AXI slave and table write logic near the north
+edge.
 
-The spacing follows from the delay of the wire that a fix adds at SS. A
+The spacing follows from the delay that the wire of a fix adds at SS. A
 fix through a spare that lies D um from the logic it changes adds about 2D
-um of wire, at 0.173 fF/um. An x1 gate drives it at 5.1 ps/fF at SS
-(NAND2x1, from the kit's SS Liberty), and the gate itself adds about 12 ps,
-so the fix costs about 12 + 1.76 D ps. The plan bounds D at 24 um for every
-register and gate, which costs 54 ps, and at 16 um for 95% of them, which
-costs 40 ps. The worst setup slack of release 1.1 at SS is 86.2 ps, and
-90% of its 16,243 endpoints have more than 305 ps, so a fix through a spare
-fits in the slack of a typical path with room left for a second level of
-logic. On the grid, the farthest point from its nearest group is 17.25 um
-away, and legalization spreads a group's cells over up to 10 um around its
-point, which the bound of 24 um allows for.
+um of wire, at 0.173 fF/um and 32 ohm/um. Driven by a BUFx2 into a
+NAND2x1 that drives the wire back, the kit's SS Liberty gives 63.6 ps at
+D = 24 um and 49.6 ps at D = 16 um, with an output slew of 114 ps and 83
+ps. The wire's resistance, the 5% late derate and a second cell for an
+AND-OR form bring a fix at D = 28 um to about 100 ps. The worst setup
+slack of release 1.1 at SS is 86.2 ps, but 99% of its 16,243 endpoints
+have more than 190 ps and 90% more than 305 ps, so a fix through a spare
+at that distance fits in the slack of a typical path. The plan therefore
+bounds D at 28 um for every register and gate, and at 18 um for 95% of
+them. On the grid the farthest point from its nearest group is 17.25 um
+away, and legalization spreads a group's cells over up to 10 um around
+its point, which the bound allows for. A fix on one of the few paths with
+less than 100 ps has to take the nearest spares or a stronger driver.
+
+The spare flop is held to 36 um for every register and to 22 um for 95%
+of them, and the bound is not applied to gates. A new register of a fix
+stands among the registers of its logic, and only the 49 groups with a
+register of an ungated leaf near their point carry a flop (section 5). A
+fix through a spare flop at 36 um costs about 120 ps at SS by the same
+derivation, which still fits in the slack of 99% of the endpoints.
 
 Groups are placed only in the free sites of release 1.1. The stage removes
 every filler and decap, places each group's cells at its point, and
 legalizes them with every other cell locked. Every filler and decap whose
 sites stay free goes back, and the rest of its span gets plain fillers,
 so every n-well tap keeps its well (run R13 lost LVS when a gap broke a
-well). The macro channels hold no rows, and the layout has no strap
-keep-out, so no group can land in either.
+well). The keep-outs of the floorplan are the 5 um pin channel west of
+each macro and its 1 um halo. They hold no rows, so no spare can land in
+them. The lane channels and the buffer strip are rows of the core, with
+taps, and their groups keep to the free sites between the cells and taps
+already there. The layout has no strap keep-out.
 
 5 Connections
 =============
@@ -136,14 +155,21 @@ spare_gNN_hi. Every spare input is tied through them, and every spare
 output is left unconnected, so a metal fix cuts a tie and joins a
 signal.
 
-The spare flop is clocked. Its CLK pin is on the leaf net of the nearest
-register that an ungated register leaf clocks (clk_core's register tree or
-clk_cfg's), so a fix through it changes no clock wire. Its D, SI and SE
-pins are tied low. This has the following effects.
+The spare flop is clocked. It stands beside a register that an ungated
+register leaf clocks (clk_core's register tree or clk_cfg's), the nearest
+one to its group's point within 20 um, and shares that register's leaf,
+so its stub of clock wire is short and a fix through it changes no clock
+wire. A group with no such register within 20 um (g39 and the six lane
+channel groups) has no spare flop. The D, SI and SE pins are tied low.
+This has the following effects.
 
-- Clock tree. Each of the 54 flops adds one sink to a leaf, about 0.6 fF
-  of pin and the wire to it. The leaf nets that gain a sink are routed
-  again, and keep their double-spacing rule.
+- Clock tree. Each spare flop adds one sink to a leaf, about 0.6 fF of
+  pin and a short stub. The leaf nets that gain a sink are routed again,
+  and keep their double-spacing rule.
+- Clock domain. A spare flop takes the domain of the register beside it.
+  A fix needs a spare flop of its own domain, which near the north edge
+  can be a group further away than the nearest (clk_cfg spares stand
+  among clk_core registers of lane 0 there).
 - Sign-off. The flops are timed from the start. Their data pins are
   constant, so they add no path. The frozen clock_tree, netlist and logic
   items name them as exceptions (section 7).
@@ -160,14 +186,16 @@ Every cell of group NN is named spare_gNN_TYPE_I (spare_g12_nand2_0, for
 example), and its tie cells spare_gNN_tielo and spare_gNN_tiehi. The
 hand-off spare map (make handoff) lists every spare and tie cell with its
 group, type, place and tie net. The groups are listed in the table
-below by region, each with its point in um.
+below by region, each with its point in um. Groups g39 and g49 to g54 have
+no spare flop.
 
 =============  ============================================================
 Region         Groups
 =============  ============================================================
 class_buffer   g01 (8.0, 8.8), g02 (76.0, 8.8), g03 (8.0, 26.2),
                g04 (76.0, 26.2), g05 (8.0, 43.8), g06 (76.0, 43.8),
-               g07 (8.0, 61.2), g08 (76.0, 61.2)
+               g07 (8.0, 61.2), g08 (76.0, 61.2), g55 (25.0, 33.8),
+               g56 (59.0, 33.8)
 ingress_west   g09 (8.0, 78.8), g14 (8.0, 96.2), g19 (8.0, 113.8),
                g24 (8.0, 131.2), g29 (8.0, 148.8), g34 (8.0, 166.2)
 parser_core    g10 (25.0, 78.8), g11 (42.0, 78.8), g12 (59.0, 78.8),
@@ -214,11 +242,11 @@ only exception. The base layers are left out, because fillers and decaps
 give up their sites. Its goals on the frozen figures follow from the
 plan.
 
-- Cells added exactly 1,296, and cells removed, moved and resized 0.
-- Nets rerouted at most 500. The stage routes 108 tie nets and up to 54
-  clock leaves. Release 1.1's route rerouted 2.5 nets for each net it
-  routed (661 for 266), which gives 405 here, and the bound leaves 25%
-  above that.
+- Cells added exactly 2,009, and cells removed, moved and resized 0.
+- Nets rerouted at most 500. The stage routes 112 tie nets and at most
+  49 clock leaves. Release 1.1's route rerouted 2.5 nets for each net it
+  routed (661 for 266), which gives 402 here, and the bound leaves about
+  24% above that.
 - Hold at FF at least 10 ps, as in release 1.1.
 
 8 Metal-only fix

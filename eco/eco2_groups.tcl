@@ -4,18 +4,23 @@
 # openroad -exit eco/eco2_groups.tcl, from the project root, with
 # ECO2_START naming release 1.1's final database. It writes
 # eco/eco2_groups.txt, the group list of the spare plan (doc/eco2.rst,
-# section 4): a grid of 17 by 17.5 um over the standard-cell area, and two
-# points in each channel between the lane macro rows. A point is kept
-# where it lies on a row, outside every macro and its halo, and where the
-# fillers and decaps within 6 um hold four times the group's sites.
+# section 4): a grid of 17 by 17.5 um over the standard-cell area, and
+# points in the channels between the lane macro rows and between the two
+# rows of buffer macros. A grid point is kept where it lies on a row,
+# outside every macro and its halo, and where the fillers and decaps within
+# 6 um hold four times the group's sites. A channel point needs the
+# group's sites once. Each group also names the register beside which its
+# spare flop stands, the nearest one on an ungated register leaf within
+# 20 um of the point.
 
-set pitch_x 17.0
-set pitch_y 17.5
-set window  6.0
-set group_sites_needed [expr {4 * 177}] ;# the kit is 9.558 um, 177 sites
+set pitch_x     17.0
+set pitch_y     17.5
+set window      6.0
+set flop_reach  20.0
 
 read_db $::env(ECO2_START)
 set block [ord::get_db_block]
+set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set die_w [expr {[$die xMax] / double($dbu)}]
@@ -63,6 +68,17 @@ foreach inst [$block getInsts] {
                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
                           [expr {[$box getDX] / $site_w}]]
 }
+set group_width 0
+set channel [open eco/eco2_kit.txt]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*#} $line] || [llength $line] < 3} continue
+    lassign $line type master_name count
+    incr group_width [expr {$count * [[$db findMaster $master_name] getWidth]}]
+}
+close $channel
+set group_sites [expr {$group_width / $site_w}]
+puts "eco2_groups: a group takes $group_sites sites"
+
 proc free_sites {x y} {
     global spacers window
     set sites 0
@@ -90,37 +106,91 @@ for {set y [expr {$pitch_y / 2}]} {$y < $die_h} {set y [expr {$y + $pitch_y}]} {
         lappend points [list $x $y]
     }
 }
-# the channels between the lane macro rows, at a third and two thirds
-set rows [lsort -real -index 1 $lane_boxes]
-set tops {}
-foreach b $lane_boxes { lappend tops [lindex $b 3] }
-foreach top [lsort -real -unique $tops] {
-    set next {}
-    foreach b $lane_boxes {
-        if {[lindex $b 1] > $top && ($next eq {} || [lindex $b 1] < $next)} { set next [lindex $b 1] }
+set grid_points [llength $points]
+
+# the channels between the lane macro rows, at a third and two thirds,
+# and the one between the buffer macro rows, at the grid's columns
+proc channel_centres {boxes} {
+    set centres {}
+    set tops {}
+    foreach b $boxes { lappend tops [lindex $b 3] }
+    foreach top [lsort -real -unique $tops] {
+        set next {}
+        foreach b $boxes {
+            if {[lindex $b 1] > $top && ($next eq {} || [lindex $b 1] < $next)} { set next [lindex $b 1] }
+        }
+        if {$next ne {}} { lappend centres [expr {($top + $next) / 2}] }
     }
-    if {$next eq {}} continue
-    set y [expr {($top + $next) / 2}]
+    return $centres
+}
+foreach y [channel_centres $lane_boxes] {
     foreach f {0.33 0.67} {
         lappend points [list [expr {$lane_west + $f * ($lane_east - $lane_west)}] $y]
     }
+}
+set bank_boxes {}
+foreach inst [$block getInsts] {
+    if {[string match u_class_buffer* [$inst getName]] && [[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend bank_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                                 [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+set bank_west [tcl::mathfunc::min {*}[lmap b $bank_boxes {lindex $b 0}]]
+set bank_east [tcl::mathfunc::max {*}[lmap b $bank_boxes {lindex $b 2}]]
+foreach y [channel_centres $bank_boxes] {
+    for {set x 8.0} {$x < $bank_east} {set x [expr {$x + $pitch_x}]} {
+        if {$x > $bank_west} { lappend points [list $x $y] }
+    }
+}
+
+# registers on the ungated leaves of clk_core and clk_cfg
+set leaf_registers {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match clknet_leaf_*_clk_core_regs $name] && ![string match clknet_leaf_*_clk_cfg $name]} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} continue
+        set box [$inst getBBox]
+        lappend leaf_registers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [$inst getName]]
+    }
+}
+proc flop_register {x y} {
+    global leaf_registers flop_reach
+    set best -
+    set best_d $flop_reach
+    foreach register $leaf_registers {
+        lassign $register rx ry name
+        set d [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$d <= $best_d} {
+            set best_d $d
+            set best $name
+        }
+    }
+    return $best
 }
 
 set out [open eco/eco2_groups.txt w]
 puts $out "# eco2_groups.txt : spare groups of release 1.2"
 puts $out "# Generated by eco/eco2_groups.tcl from release 1.1's final database; do not edit."
-puts $out "# group  region  x_um  y_um  free_sites_within_6um"
+puts $out "# group  region  x_um  y_um  free_sites_within_6um  register_beside_the_spare_flop"
 set index 0
+set count 0
 foreach p $points {
     lassign $p x y
+    incr count
     if {[in_macro $x $y] || ![on_row $x $y]} continue
     set free [free_sites $x $y]
-    if {$free < $group_sites_needed} {
+    set needed [expr {$count > $grid_points ? $group_sites : 4 * $group_sites}]
+    if {$free < $needed} {
         puts "eco2_groups: point $x $y left out, $free free sites"
         continue
     }
     incr index
-    puts $out [format "g%02d  %-13s %7.2f %7.2f  %d" $index [region $x $y] $x $y $free]
+    puts $out [format "g%02d  %-13s %7.2f %7.2f  %5d  %s" $index [region $x $y] $x $y $free \
+        [string map {\\ {}} [flop_register $x $y]]]
 }
 close $out
 puts "eco2_groups: $index groups"

@@ -43,54 +43,30 @@ set spacers [take_spacers]
 set before  [instance_states]
 global_route -start_incremental
 
-#----------------------------------------------------------
-# clock leaves of the spare flops
-#----------------------------------------------------------
-
-# A spare flop hangs on the leaf of the nearest register that an ungated
-# register leaf clocks (clk_core or clk_cfg), so a fix through it changes
-# no clock wire and it is timed from the start (doc/eco2.rst, section 5).
-set leaf_sinks {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![string match clknet_leaf_*_clk_core_regs $name] && ![string match clknet_leaf_*_clk_cfg $name]} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} continue
-        set box [$inst getBBox]
-        lappend leaf_sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-                                 [expr {([$box yMin] + [$box yMax]) / 2}] $net]
-    }
-}
-if {[llength $leaf_sinks] == 0} { error "eco2: no register on an ungated leaf" }
-proc nearest_leaf {x y} {
-    global leaf_sinks
-    set best ""
-    set best_d 1e12
-    foreach sink $leaf_sinks {
-        lassign $sink sx sy net
-        set d [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$d < $best_d} {
-            set best_d $d
-            set best $net
-        }
-    }
-    return [list $best $best_d]
+# Names with brackets are held escaped in the database.
+proc find_inst {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    return $inst
 }
 
 #----------------------------------------------------------
 # the groups
 #----------------------------------------------------------
 
-# Every cell of a group starts at the group's point; legalization with
+# Every cell of a group starts at the group's point, and legalization with
 # every other cell locked spreads them over the nearest free sites. Inputs
-# are tied by the group's own tie cells, outputs stay open.
+# are tied by the group's own tie cells, outputs stay open. The spare flop
+# starts at the register that the plan names and shares its clock leaf,
+# so its stub of clock wire stays short. A group that names none has no
+# spare flop.
 set new_cells {}
 set targets {}
 set spares 0
 set ties   0
 foreach group $groups {
-    lassign $group name region x_um y_um
+    lassign $group name region x_um y_um free register
     set x [expr {round($x_um * $dbu)}]
     set y [expr {round($y_um * $dbu)}]
     set nets {}
@@ -108,24 +84,31 @@ foreach group $groups {
     foreach entry $kit {
         lassign $entry type master_name count tie
         if {$tie eq "-"} continue
+        set start [list $x $y]
+        set leaf ""
+        if {[[$db findMaster $master_name] isSequential]} {
+            if {$register eq "-"} continue
+            set neighbour [find_inst $register]
+            if {$neighbour eq "NULL"} { error "eco2: no register $register in the database" }
+            set start [$neighbour getLocation]
+            set leaf [[$neighbour findITerm CLK] getNet]
+            puts $summary "spare   spare_${name}_${type}_0 beside $register on [$leaf getName]"
+        }
         for {set i 0} {$i < $count} {incr i} {
             set inst [odb::dbInst_create $block [$db findMaster $master_name] spare_${name}_${type}_$i]
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
                 if {[$mterm getName] eq "CLK"} {
-                    lassign [nearest_leaf $x $y] leaf leaf_d
                     $iterm connect $leaf
-                    puts $summary [format "spare   %s on %s (%.1f um)" [$inst getName] [$leaf getName] \
-                        [expr {$leaf_d / double($dbu)}]]
-                    continue
+                } else {
+                    $iterm connect [dict get $nets $tie]
                 }
-                $iterm connect [dict get $nets $tie]
             }
-            $inst setLocation $x $y
+            $inst setLocation {*}$start
             $inst setPlacementStatus PLACED
             lappend new_cells $inst
-            dict set targets [$inst getName] [list $x $y]
+            dict set targets [$inst getName] $start
             incr spares
         }
     }
@@ -146,9 +129,9 @@ foreach inst $new_cells {
         set worst_name [$inst getName]
     }
 }
-puts $summary [format "spare   farthest cell from its group's point: %s at %.2f um" $worst_name \
+puts $summary [format "spare   farthest cell from its start: %s at %.2f um" $worst_name \
     [expr {$worst / double($dbu)}]]
-if {$worst > 10.0 * $dbu} { error "eco2: $worst_name was legalized more than 10 um from its group's point" }
+if {$worst > 10.0 * $dbu} { error "eco2: $worst_name was legalized more than 10 um from its start" }
 
 set cleared [clear_touched $before]
 global_route -end_incremental

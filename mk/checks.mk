@@ -64,7 +64,7 @@ check-selftest:
 	    log=$(CHECK_DIR)/cases/$$(basename $$case .sh).log; \
 	    expect=$$(sed -n 's/^# expect: //p' $$case); \
 	    $(CHECK_ENV) sh $$case > $$log 2>&1; status=$$?; \
-	    line=$$(grep "^check_[a-z_]* FAIL:" $$log | tail -1); \
+	    line=$$(grep "^check_[a-z0-9_]* FAIL:" $$log | tail -1); \
 	    if [ $$status -eq 1 ] && [ -n "$$expect" ] && echo "$$line" | grep -Eq "$$expect"; then \
 	        echo "PASS $$case: $$line"; \
 	    elif [ $$status -eq 0 ]; then \

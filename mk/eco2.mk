@@ -14,8 +14,13 @@ ECO2_CONFIG  := signoff/lumajang_hte_eco2.toml
 
 # Bounds of the spare plan (doc/eco2.rst, section 4): Manhattan distance
 # from any register or gate to the nearest spare of each type
-ECO2_BOUND_UM := 24
-ECO2_P95_UM   := 16
+ECO2_BOUND_UM := 28
+ECO2_P95_UM   := 18
+
+# The spare flop stands only where a register of an ungated leaf is near,
+# and is held to the registers (doc/eco2.rst, section 4).
+ECO2_FLOP_BOUND_UM := 36
+ECO2_FLOP_P95_UM   := 22
 
 .PHONY: eco2 eco2-gds eco2-check
 
@@ -91,6 +96,7 @@ eco2-check: $(ECO2_FLOW)/6_final.odb
 eco2-report-spares: $(ECO2_FLOW)/6_final.def
 	$(PYTHON_EXE) scripts/report_spares.py --def $(ECO2_FLOW)/6_final.def --kit eco/eco2_kit.txt \
 	    --groups eco/eco2_groups.txt --bound-um $(ECO2_BOUND_UM) --p95-um $(ECO2_P95_UM) \
+	    --flop-bound-um $(ECO2_FLOP_BOUND_UM) --flop-p95-um $(ECO2_FLOP_P95_UM) \
 	    --out $(ECO2_DIR)/spares
 
 #----------------------------------------------------------
@@ -109,6 +115,7 @@ eco2-handoff: $(ECO2_FLOW)/6_final.gds
 	@$(ECO2_VIEWS) handoff
 	@$(PYTHON_EXE) scripts/report_spares.py --def $(ECO2_FLOW)/6_final.def --kit eco/eco2_kit.txt \
 	    --groups eco/eco2_groups.txt --bound-um $(ECO2_BOUND_UM) --p95-um $(ECO2_P95_UM) \
+	    --flop-bound-um $(ECO2_FLOP_BOUND_UM) --flop-p95-um $(ECO2_FLOP_P95_UM) \
 	    --out $(ECO2_DIR)/spares --map $(ECO2_HANDOFF)/lumajang_hte_spares.csv > $(ECO2_DIR)/spare_map.log
 
 eco2-check-handoff: eco2-handoff
@@ -137,3 +144,13 @@ eco2-report-scan-enable: $(ECO2_FLOW)/6_final.odb
 	        > $(ECO2_FLOW)/scan_enable_$$corner.rpt 2>&1 || { tail -5 $(ECO2_FLOW)/scan_enable_$$corner.rpt; exit 1; }; \
 	    grep "^report_scan_enable:" $(ECO2_FLOW)/scan_enable_$$corner.rpt; \
 	done
+
+# The mapping study of a change of 1.1's size on the spares, twice
+eco2-study: $(ECO2_FLOW)/6_final.odb
+	TECH_LEF=$(BACKEND_LEF) $(PYTHON_EXE) eco/eco2_study.py $(ECO1_FLOW)/edits.tcl \
+	    $(ECO2_FLOW)/6_final.odb $(ECO2_FLOW)/6_final.spef $(ECO2_DIR)/study $(THREADS)
+
+# Bad inputs of the spare report and of the study
+eco2-cases: $(ECO2_FLOW)/6_final.def
+	@$(MAKE) --no-print-directory check-selftest CHECK_DIR=$(ECO2_DIR)/checks \
+	    CHECK_CASES="$(sort $(wildcard tests/cases/report_spares_*.sh tests/cases/eco2_study_*.sh))"
