@@ -76,7 +76,7 @@ scan flop of the kit. A group is 13.74 um wide in total (254 sites).
 ========
 
 The plan has 56 groups. Each holds 33 logic cells and two tie cells, and
-49 of them a spare flop, so 2,009 cells are added in all: 1,897 spares
+46 of them a spare flop, so 2,006 cells are added in all: 1,894 spares
 and 112 tie cells. Two changes of the size of release 1.1's take 236
 gates once mapped onto the kit, which is the logic of eight groups. The
 mapping study (section 9) measures whether they fit near the logic that
@@ -87,9 +87,9 @@ The following table gives the share of the spares.
 =====================================  ===================================
 Figure                                 Value
 =====================================  ===================================
-Cells added                            2,009 (1,897 spare, 112 tie)
+Cells added                            2,006 (1,894 spare, 112 tie)
 Share of the placed cells of 1.1       4.9% of 40,938 (taps aside)
-Area of the cells added                205.2 um2
+Area of the cells added                204.1 um2
 Share of the sites of fillers and      2.7% of the 7,650 um2 that fillers
 decaps in 1.1                          and decaps hold
 Leakage at TT                          about 2 uW (the Liberty average
@@ -129,12 +129,14 @@ away, and legalization spreads a group's cells over up to 10 um around
 its point, which the bound allows for. A fix on one of the few paths with
 less than 100 ps has to take the nearest spares or a stronger driver.
 
-The spare flop is held to 36 um for every register and to 22 um for 95%
+The spare flop is held to 36 um for every register and to 24 um for 95%
 of them, and the bound is not applied to gates. A new register of a fix
-stands among the registers of its logic, and only the 49 groups with a
+stands among the registers of its logic, and only the 46 groups with a
 register of an ungated leaf near their point carry a flop (section 5). A
 fix through a spare flop at 36 um costs about 120 ps at SS by the same
-derivation, which still fits in the slack of 99% of the endpoints.
+derivation, which still fits in the slack of 99% of the endpoints. At
+24 um it costs about 65 ps, so 95% of the registers can reach a spare
+flop within the slack of the worst path (86.2 ps).
 
 Groups are placed only in the free sites of release 1.1. The stage removes
 every filler and decap, places each group's cells at its point, and
@@ -159,9 +161,11 @@ The spare flop is clocked. It stands beside a register that an ungated
 register leaf clocks (clk_core's register tree or clk_cfg's), the nearest
 one to its group's point within 20 um, and shares that register's leaf,
 so its stub of clock wire is short and a fix through it changes no clock
-wire. A group with no such register within 20 um (g39 and the six lane
-channel groups) has no spare flop. The D, SI and SE pins are tied low.
-This has the following effects.
+wire. A leaf carries one spare flop at most, because three on one small
+leaf of lane 3 took 1.3 ps of hold at FF from its registers (run R16). A
+group with no such register within 20 um on a leaf still free (g06, g24,
+g39, g56 and the six lane channel groups) has no spare flop. The D, SI
+and SE pins are tied low. This has the following effects.
 
 - Clock tree. Each spare flop adds one sink to a leaf, about 0.6 fF of
   pin and a short stub. The leaf nets that gain a sink are routed again,
@@ -186,8 +190,8 @@ Every cell of group NN is named spare_gNN_TYPE_I (spare_g12_nand2_0, for
 example), and its tie cells spare_gNN_tielo and spare_gNN_tiehi. The
 hand-off spare map (make handoff) lists every spare and tie cell with its
 group, type, place and tie net. The groups are listed in the table
-below by region, each with its point in um. Groups g39 and g49 to g54 have
-no spare flop.
+below by region, each with its point in um. Groups g06, g24, g39, g49 to
+g54 and g56 have no spare flop.
 
 =============  ============================================================
 Region         Groups
@@ -242,11 +246,11 @@ only exception. The base layers are left out, because fillers and decaps
 give up their sites. Its goals on the frozen figures follow from the
 plan.
 
-- Cells added exactly 2,009, and cells removed, moved and resized 0.
-- Nets rerouted at most 500. The stage routes 112 tie nets and at most
-  49 clock leaves. Release 1.1's route rerouted 2.5 nets for each net it
-  routed (661 for 266), which gives 402 here, and the bound leaves about
-  24% above that.
+- Cells added exactly 2,006, and cells removed, moved and resized 0.
+- Nets rerouted at most 500. The stage routes 112 tie nets and 46 clock
+  leaves. Release 1.1's route rerouted 2.5 nets for each net it routed
+  (661 for 266), which gives 393 here, and the bound leaves about 27%
+  above that.
 - Hold at FF at least 10 ps, as in release 1.1.
 
 8 Metal-only fix

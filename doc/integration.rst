@@ -646,3 +646,50 @@ Instances removed by the ECO                                 62
 Clock nets with the double-spacing rule    216               216
 =========================================  ================  ================
 
+
+12 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with 56 groups of spare cells, placed into
+1.1's routed layout so that a fix found later can be made in the metal
+and via layers alone (Lumajang-HTE release 1.2 spare plan). The function,
+the ports and the floorplan are those of release 1.1.
+
+==========================  ================================================
+Item                        Release 1.2 against release 1.1
+==========================  ================================================
+Ports, pins, pin order      unchanged, and the LEF pins equal 1.0's (make
+                            check-handoff)
+Outline, keep-outs, power   unchanged outline and grid
+Clocks, resets, budgets     unchanged, with the same constraints
+Function, scan chains       unchanged; spare flops are on no chain
+Cells                       2,006 added (1,894 spares, 112 tie cells), none
+                            of 1.1 moved, resized or removed
+Fillers and decaps          spares take 2.7% of their area
+Hold inside the block, FF   at least 10 ps, for flat timing at the top
+==========================  ================================================
+
+The figures of release 1.2 are those of run R17 (runs/runs.rst), and the
+table below compares them with release 1.1.
+
+FIGURE_TABLE
+
+12.1 Metal-only fix
+-------------------
+
+A fix on this block is made on release 1.2's final database. The spare
+map of the hand-off (lumajang_hte_spares.csv) lists every spare and tie
+cell with its group, type, place and tie net. The changed logic is mapped
+onto the spare types (INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1,
+OAI22x1, XOR2x2, XNOR2x2, BUFx2, HB1, HB4 and SDFHx1), and each gate takes
+a free spare near the logic it joins. Each used input is taken off its
+group's tie net and joined to its signal, and only the changed nets are
+routed again. Hold on a new short path is mended with spare HB1, HB4 and
+BUFx2 cells. A spare flop already shares the clock leaf of the register
+beside it. A fix that uses one also stitches it into a scan chain, which
+changes the chain lengths of section 8.
+
+Cones of more than one group's worth of gates must be split into whole
+fan-in trees, one tree to a group, and two fixes in one region must share
+the near groups. The mapping study of run R17 fitted release 1.1's change
+twice in that way (spare plan, section 9).

@@ -10,8 +10,8 @@
 # outside every macro and its halo, and where the fillers and decaps within
 # 6 um hold four times the group's sites. A channel point needs the
 # group's sites once. Each group also names the register beside which its
-# spare flop stands, the nearest one on an ungated register leaf within
-# 20 um of the point.
+# spare flop stands, the nearest one within 20 um of the point whose
+# ungated register leaf has no spare flop yet.
 
 set pitch_x     17.0
 set pitch_y     17.5
@@ -154,21 +154,28 @@ foreach net [$block getNets] {
         if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} continue
         set box [$inst getBBox]
         lappend leaf_registers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [$inst getName]]
+                                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [$inst getName] $name]
     }
 }
+# Three spare flops on one small leaf of lane 3 took 1.3 ps of hold at FF
+# from its registers, so a leaf carries one spare flop at most.
+set used_leaves {}
 proc flop_register {x y} {
-    global leaf_registers flop_reach
+    global leaf_registers flop_reach used_leaves
     set best -
+    set best_leaf ""
     set best_d $flop_reach
     foreach register $leaf_registers {
-        lassign $register rx ry name
+        lassign $register rx ry name leaf
+        if {[dict exists $used_leaves $leaf]} continue
         set d [expr {abs($rx - $x) + abs($ry - $y)}]
         if {$d <= $best_d} {
             set best_d $d
             set best $name
+            set best_leaf $leaf
         }
     }
+    if {$best_leaf ne ""} { dict set used_leaves $best_leaf 1 }
     return $best
 }
 

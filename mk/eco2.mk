@@ -20,7 +20,7 @@ ECO2_P95_UM   := 18
 # The spare flop stands only where a register of an ungated leaf is near,
 # and is held to the registers (doc/eco2.rst, section 4).
 ECO2_FLOP_BOUND_UM := 36
-ECO2_FLOP_P95_UM   := 22
+ECO2_FLOP_P95_UM   := 24
 
 .PHONY: eco2 eco2-gds eco2-check
 

@@ -176,6 +176,16 @@ scripts and not the frozen design.
      - 0
      - 0
      - 40,938 cells, 55.84% (sign-off placement)
+   * - R16
+     - 7784b98 + eco/eco1_rtl.patch, with the spare plan of release 1.2
+     - spare stage trials on R15's build of 1.1, sign-off of the last with --record
+     - +88.2 (stage, after the route)
+     - included
+     - 0
+     - +17.4 / +11.5 (stage)
+     - 0
+     - 0
+     - 2,006 cells added to 1.1
 
 R05 ran the clock-tree and routing scripts as they stood shortly before
 commit d258eea, which changed flow/cts.tcl again, so its figures are not

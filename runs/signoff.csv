@@ -27,3 +27,17 @@ lumajang_hte_eco1,setup_slack_ns,0.086197
 lumajang_hte_eco1,synth_cells,32896
 lumajang_hte_eco1,timed_endpoints,39660
 lumajang_hte_eco1,wire_length_um,353853
+lumajang_hte_eco2,bench_throughput_gbps,544
+lumajang_hte_eco2,cell_area_um2,6613.39
+lumajang_hte_eco2,core_area_um2,27556.6
+lumajang_hte_eco2,die_area_um2,29341.2
+lumajang_hte_eco2,excepted_endpoints,2190
+lumajang_hte_eco2,exceptions,7
+lumajang_hte_eco2,hold_slack_ns,0.011453
+lumajang_hte_eco2,max_delays_ns,3.941
+lumajang_hte_eco2,period_ns,0.941
+lumajang_hte_eco2,power_mw,132.848
+lumajang_hte_eco2,setup_slack_ns,0.088157
+lumajang_hte_eco2,synth_cells,32896
+lumajang_hte_eco2,timed_endpoints,39660
+lumajang_hte_eco2,wire_length_um,355570

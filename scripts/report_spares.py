@@ -28,7 +28,7 @@ parser.add_argument("--spread-um", type=float, default=10.0, help="farthest cell
 parser.add_argument("--bound-um", type=float, default=24.0)
 parser.add_argument("--p95-um", type=float, default=16.0)
 parser.add_argument("--flop-bound-um", type=float, default=36.0, help="worst reach of the spare flop")
-parser.add_argument("--flop-p95-um", type=float, default=22.0)
+parser.add_argument("--flop-p95-um", type=float, default=24.0)
 args = parser.parse_args()
 
 lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")

@@ -144,14 +144,14 @@ reason = "release 1.2 adds the spare groups of the plan to release 1.1's routed 
 figure = "hold_slack_ns"
 min = 0.010
 
-# 56 groups of 33 logic spares and 2 tie cells, 49 spare flops, and no cell of 1.1
+# 56 groups of 33 logic spares and 2 tie cells, 46 spare flops, and no cell of 1.1
 # removed, moved or resized. The tie nets, the spare flops' clock leaves
 # and the neighbours that the router moves bound the rerouted nets
 # (spare plan, section 7).
 [[goal]]
 figure = "cells_added"
-min = 2009
-max = 2009
+min = 2006
+max = 2006
 
 [[goal]]
 figure = "cells_removed"
