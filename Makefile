@@ -41,7 +41,8 @@ early: place
 # ECO of release 1.1, the spare stage of release 1.2 and their views. The
 # sign-off command runs on the three configurations side by side, and then
 # the project's own checks of what sign-off does not measure run on every
-# layout.
+# layout. The mapping study of the spares (make eco2-study) is a run of its
+# own, since it judges a fix and not the layout.
 signoff: gds handoff
 	$(MAKE) --no-print-directory signoff-run
 
@@ -64,7 +65,7 @@ signoff-run:
 	for check in check-latency check-xprop own-checks check-clocks report-scan-enable check-selftest backend-cases check-handoff handoff-cases integration-report integration-cases \
 	             eco1-check-rtl eco1-own-checks eco1-check-clocks eco1-report-scan-enable eco1-integration-report \
 	             eco2-check eco2-own-checks eco2-check-clocks eco2-report-scan-enable eco2-integration-report \
-	             eco2-report-spares eco2-study eco2-cases; do \
+	             eco2-report-spares eco2-cases; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

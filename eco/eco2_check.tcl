@@ -43,14 +43,16 @@ foreach corner {ss tt ff} {
     if {$hold < 0}  { lappend failed "$corner hold $hold" }
     if {$mode eq "func" && $corner eq "ff" && $hold < 10.0} { lappend failed "ff hold $hold below 10 ps" }
 }
+# Neither Liberty nor the SDC limits fanout, and OpenSTA's fanout count
+# crashes without a limit, so only slew and load are counted.
 set slew [sta::max_slew_violation_count]
 set cap  [sta::max_capacitance_violation_count]
-set fanout [sta::max_fanout_violation_count]
-puts $report "eco2_check $mode  slew $slew  cap $cap  fanout $fanout"
-if {$slew + $cap + $fanout > 0} { lappend failed "slew $slew cap $cap fanout $fanout" }
+puts $report "eco2_check $mode  slew $slew  cap $cap"
+puts "eco2_check $mode  slew $slew  cap $cap"
+if {$slew + $cap > 0} { lappend failed "slew $slew cap $cap" }
 close $report
 if {[llength $failed] > 0} {
-    puts "eco2_check FAIL: $mode [join $failed {, }]"
+    puts "check_eco2_timing FAIL: $mode [join $failed {, }]"
     exit 1
 }
-puts "eco2_check PASS: $mode"
+puts "check_eco2_timing PASS: $mode"

@@ -82,8 +82,8 @@ eco2-check: $(ECO2_FLOW)/6_final.odb
 	@failed=0; \
 	for mode in func shift; do \
 	    $(ECO2_ENV) MODE=$$mode $(BACKEND_RUN) eco/eco2_check.tcl > $(ECO2_FLOW)/check_$$mode.log 2>&1; \
-	    grep "^eco2_check" $(ECO2_FLOW)/check_$$mode.log || echo "eco2_check FAIL: $$mode did not run"; \
-	    grep -q "^eco2_check PASS" $(ECO2_FLOW)/check_$$mode.log || failed=1; \
+	    grep "^eco2_check\|^check_eco2_timing" $(ECO2_FLOW)/check_$$mode.log || echo "check_eco2_timing FAIL: $$mode did not run"; \
+	    grep -q "^check_eco2_timing PASS" $(ECO2_FLOW)/check_$$mode.log || failed=1; \
 	done; \
 	exit $$failed
 
@@ -153,4 +153,4 @@ eco2-study: $(ECO2_FLOW)/6_final.odb
 # Bad inputs of the spare report and of the study
 eco2-cases: $(ECO2_FLOW)/6_final.def
 	@$(MAKE) --no-print-directory check-selftest CHECK_DIR=$(ECO2_DIR)/checks \
-	    CHECK_CASES="$(sort $(wildcard tests/cases/report_spares_*.sh tests/cases/eco2_study_*.sh))"
+	    CHECK_CASES="$(sort $(wildcard tests/cases/report_spares_*.sh tests/cases/eco2_study_*.sh tests/cases/eco2_check_*.sh))"
