@@ -278,3 +278,26 @@ Two project scripts measure the plan on the final database.
   assigns each gate to a free spare near its logic, and estimates setup at
   SS and hold at FF on the paths through the spares. It does so twice
   without reusing a spare.
+
+The figures of both scripts on the layout of run R16 are the following.
+
+=====================================  ======================================
+Measure                                R16, last trial
+=====================================  ======================================
+Groups and cells                       56 groups, 2,006 cells as planned
+Worst reach of a logic spare type      22.8 um (gates), 21.8 um (registers)
+95th percentile, logic spare types     15.2 um (gates), 15.0 um (registers)
+Reach of the spare flop, registers     33.0 um worst, 22.2 um at the 95th
+                                       percentile
+Mapping study, fit 1                   +60.8 ps setup at SS through the
+                                       spares, design worst +5.5 ps
+Mapping study, fit 2                   +48.6 ps through the spares, design
+                                       worst -1.0 ps
+Hold at FF through the spares          above 44 ps in both fits
+=====================================  ======================================
+
+The study fails its own verdict on fit 2 by 1.0 ps of setup on a path
+that the fix does not pass through. A spare input far from the driver of
+an old net of low slack adds wire to that net, which slows the net's other
+loads. A fix must therefore keep such inputs near the driver, or buffer
+them there.

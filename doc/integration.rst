@@ -578,21 +578,25 @@ with the release that they apply to.
        half, which is dropped and counted in DROP_FULL. No stored flit is
        corrupted. Release 1.1 closes it (section 11).
    * - Two faults in one stream (port interface, section 9.1)
-     - 1.1
+     - 1.1 and 1.2
      - Two wrong indices or class bits in one flit or in neighbouring flits
        can lose one credit or return one too many, never more. DROP_FRAMING
        rises in every such case, and a port reset restores the credits.
    * - Pending header after a wrong class bit (DR-26)
-     - 1.0 and 1.1
+     - 1.0 to 1.2
      - A class bit that is wrong can cancel a pending first half of the
        other class, so that the straddled header leaves flagged invalid and
        is counted in MALFORMED. No data of a stored flit changes.
    * - Surviving mutant (Lumajang-HTE run log, section 2.8)
-     - 1.0 and 1.1
+     - 1.0 to 1.2
      - One mutant of the sign-off draw survives. It inverts clk_core at the
        clock gate of class-buffer entry 20, so that entry's flags load half a
        cycle early. They are never read in a cycle in which they load, so no
        port shows it.
+   * - Less decap (spare plan, section 4)
+     - 1.2
+     - Spares took the sites of 2,218 fillers and decaps. The decap that
+       was lost was not measured.
 
 11 Release 1.1
 ==============
@@ -669,10 +673,31 @@ Fillers and decaps          spares take 2.7% of their area
 Hold inside the block, FF   at least 10 ps, for flat timing at the top
 ==========================  ================================================
 
-The figures of release 1.2 are those of run R17 (runs/runs.rst), and the
-table below compares them with release 1.1.
+The figures of release 1.2 below come from the sign-off of run R16's last
+trial (runs/runs.rst, section 2.21), and the table compares them with
+release 1.1 (R15).
 
-FIGURE_TABLE
+=========================================  ================  ================
+Figure                                     Release 1.1       Release 1.2
+=========================================  ================  ================
+Setup at SS, func                          +86.2 ps          +88.2 ps
+Hold at SS / FF                            +19.6 / +11.65    +20.1 / +11.45
+                                           ps                ps
+Register clock pin slew at TT              20.8 ps           23.3 ps
+Port registers to clock mean, func, SS     37.3 ps           37.4 ps
+Cells, sign-off placement                  40,938            42,944
+Utilization                                55.84%            56.58%
+Leakage power at TT                        2.6303 mW         2.6317 mW
+Clock power at TT                          5.7518 mW         5.7664 mW
+Power at TT, workload (estimate)           132.77 mW         132.85 mW
+Static IR drop (estimate)                  2.10%             2.10%
+=========================================  ================  ================
+
+The stage took 2,218 of 1.1's 66,551 fillers and decaps out, and filled
+the sites that the spares left free with 3,278 plain fillers, so the
+block holds less decap than 1.1. That loss was not measured, and the IR
+drop figure, which counts no decap, does not show it. The clock power
+rises by 14.6 uW, the clock pins of the 46 spare flops.
 
 12.1 Metal-only fix
 -------------------
@@ -691,5 +716,6 @@ changes the chain lengths of section 8.
 
 Cones of more than one group's worth of gates must be split into whole
 fan-in trees, one tree to a group, and two fixes in one region must share
-the near groups. The mapping study of run R17 fitted release 1.1's change
-twice in that way (spare plan, section 9).
+the near groups. The mapping study fitted release 1.1's change twice in
+that way (runs/runs.rst, section 2.22), and the fix's added load on old
+nets of low slack must be checked as well.

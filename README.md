@@ -16,6 +16,8 @@ twenty FakeRAM macros.
 The specification is doc/interface.rst (ports, registers, conflicts) and
 doc/plan.rst (pipeline, clocking, floorplan, grid, budgets). Release 1.1
 is a functional ECO on release 1.0's layout, planned in doc/eco1.rst.
+Release 1.2 adds spare cells to release 1.1's layout, planned in
+doc/eco2.rst.
 Chip integration reads doc/integration.rst. The review table is
 doc/design_review.rst, the protocol models are described in doc/model.rst,
 and runs/runs.rst records the runs.
@@ -26,6 +28,7 @@ and runs/runs.rst records the runs.
 |---|---|---|
 | 1.0 | 59a0346 | R12: SIGNOFF PASS with `--record`, then `--release` (16 of 16 figures matched). R14: a clean clone of 47275bc, which adds only the locked ECO limits, built from synthesis and gave SIGNOFF PASS with `--release`. R15 signed it off again beside 1.1. |
 | 1.1 | 9bce391 | R15: the ECO of 1.1 on R14's build of 1.0, SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) on commit 813c3a4 |
+| 1.2 | not yet tagged | R16: the spare stage on R15's build of 1.1, SIGNOFF PASS with `--record` (commit 8bc4441). R17: a clean clone of f44cf75 built from synthesis with `make signoff THREADS=8 SIGNOFF_FLAGS=--release`: not yet finished |
 
 Release 1.1 is commit 9bce391, which changes no input of the build after
 813c3a4, which R15 built. It adds the routed picture of 1.1 and the
@@ -34,67 +37,94 @@ single wrong sector index or class bit, and after one flit cut short by
 the port controller (port interface, section 9.1). It closes DR-17, the
 extra credit of release 1.0. No port, pin, clock or budget changes.
 
+Release 1.2 has release 1.1's function and adds 56 groups of spare cells
+(1,894 spares and 112 tie cells) in the free sites of 1.1's routed
+layout, so that a later fix can be made in the metal and via layers
+alone. No cell of 1.1 is moved, resized or removed, and the ports, pins
+and constraints are 1.1's. `make handoff` also writes the spare map that a
+chip ECO team needs (build/eco2/handoff/lumajang_hte_spares.csv).
+
 ## Status
 
-Both releases are signed off at the same targets, which the lock holds
-(signoff/lumajang_hte.limits.toml and signoff/lumajang_hte_eco1.limits.toml,
-equal but for their title). signoff/pending is empty.
+The three releases are signed off at the same targets, which the lock
+holds (signoff/lumajang_hte.limits.toml, signoff/lumajang_hte_eco1.limits.toml
+and signoff/lumajang_hte_eco2.limits.toml, equal but for their title).
+signoff/pending is empty.
 
 Release 1.0's RTL, constraints and flow scripts are frozen, and `make
-signoff` still builds it from synthesis (R14, 2 hours 32 minutes, SIGNOFF
-PASS with `--release`, record 16 of 16). Release 1.1 is the RTL and bench
+signoff` builds it from synthesis. Release 1.1 is the RTL and bench
 patches under eco/, applied by make to a copy in build/eco1/src, and an ECO
-stage on 1.0's routed database. The stage copies the 67 gates and one
-register that the change needs from the resynthesized copy, removes 62 dead
-gates, adds 73 delay cells for hold, and routes only the changed nets. Its
-own sign-off configuration (signoff/lumajang_hte_eco1.toml) proves the
-layout equivalent to the 1.1 RTL and holds it to 1.0's placement, pins,
-pin order, outline and clock tree, with the removed gates and the new flop
-excepted by name.
+stage on 1.0's routed database that copies 67 gates and one register,
+removes 62 dead gates and adds 73 delay cells for hold. Release 1.2 is a
+second stage on 1.1's routed database that places the spare groups of the
+plan, ties their inputs, hangs each spare flop on the clock leaf of the
+register beside it, and routes only the tie nets and those leaves. Each
+ECO has its own sign-off configuration, whose [frozen] table holds the
+layout to its start. For 1.2 it keeps ports, pins, pin order, outline,
+placement, netlist, logic and clock tree, with only the spare and tie
+cells excepted.
 
-R15 is the clean clone of R14, moved to the release 1.1 inputs, which
-change no input of 1.0's stages, so make built only the ECO of 1.1 and
-its views (42 minutes). The sign-off command gave SIGNOFF PASS on 1.0
-again with `--record` (figures equal to R12's) and on 1.1 with `--record`.
-Then `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on commit 813c3a4
-gave SIGNOFF PASS on both configurations, each with 16 of 16 recorded
-figures matched, passed every own check and failing case on both layouts
-and exited with status 0 after 67 minutes (runs/runs.rst, sections 2.19 and
-2.20). Every figure below comes from R12, R14 or R15 as its column says.
+Release 1.2's figures come from R16, the spare stage run on R15's build of
+1.1 (runs/runs.rst, section 2.21). Its last trial gave SIGNOFF PASS with
+`--record`, and make eco2-check, eco2-report-spares, eco2-check-handoff and
+eco2-cases passed on it. R17, one build of commit f44cf75 from synthesis
+in a clean clone with `make signoff THREADS=8 SIGNOFF_FLAGS=--release`,
+was started for release 1.2 and has not yet given its result.
 
-| Target | Limit | Release 1.0 (R12, R14) | Release 1.1 (R15) | By |
-|---|---|---|---|---|
-| Throughput | at least 544 Gb/s | 544 Gb/s | 544 Gb/s | sign-off bench |
-| Bench, coverage, mutants | every run; 90% lines and branches | 13 of 13; 99.4% lines, 98.1% branches; mutants 96.7% (1 survivor) | 13 of 13; 99.4% lines, 98.1% branches; mutants 96.7% (1 survivor) | sign-off |
-| Setup at SS, func | at least 0 | +85.9 ps | +86.2 ps | sign-off |
-| Hold at SS and FF | at least 0 (1.1 goal: 10 ps at FF) | +19.6 ps, +5.4 ps | +19.6 ps, +11.65 ps | sign-off |
-| Latency, pins to class buffer | at most 9 cycles | 8 edges, 1,600 sectors | 8 edges, 1,600 sectors | check-latency |
-| Control outputs after reset | never unknown | 14 bits known | 14 bits known | check-xprop (Icarus) |
-| Register clock pin slew at TT | at most 60 ps | 20.7 ps | 20.8 ps | sign-off |
-| Port registers to clock mean, SS | within 47.05 ps (func), 500 ps (shift) | 37.4 ps, 42.4 ps | 37.3 ps, 42.3 ps | sign-off |
-| Outline | die at most 29,341.3 um2 | 29,341.2 um2, 55.82% final | 29,341.2 um2, 55.84% final | sign-off |
-| Static IR drop | 3% per rail | 2.10% (estimate) | 2.10% (estimate) | sign-off |
-| Power at TT, workload | none | 132.8 mW (estimate) | 132.8 mW (estimate) | sign-off |
-| Routing, DRC, LVS | no violation | 0, 0 judged markers, pass | 0, 0 judged markers, pass | sign-off |
-| Scan | every chain flushes | 16 chains, 442 to 443 flops | 16 chains, chain 3 of 444 flops | check-scan |
-| Frozen against 1.0 | ports, pins, order, outline, placement, clock tree | n/a | kept; 141 cells added, 62 removed, 0 moved or resized, 661 nets rerouted | sign-off frozen and goals |
-| Hand-off views | read as delivered | pass | pass, LEF pins equal to 1.0's | check-handoff |
+| Target | Limit | Release 1.0 (R12, R14) | Release 1.1 (R15) | Release 1.2 (R16) | By |
+|---|---|---|---|---|---|
+| Throughput | at least 544 Gb/s | 544 Gb/s | 544 Gb/s | 544 Gb/s | sign-off bench |
+| Bench, coverage, mutants | every run; 90% lines and branches | 13 of 13; 99.4% lines, 98.1% branches; mutants 96.7% (1 survivor) | the same | the same | sign-off |
+| Setup at SS, func | at least 0 | +85.9 ps | +86.2 ps | +88.2 ps | sign-off |
+| Hold at SS and FF | at least 0 (1.1 and 1.2 goal: 10 ps at FF) | +19.6 ps, +5.4 ps | +19.6 ps, +11.65 ps | +20.1 ps, +11.45 ps | sign-off |
+| Latency, pins to class buffer | at most 9 cycles | 8 edges, 1,600 sectors | 8 edges, 1,600 sectors | as 1.1 (same RTL) | check-latency |
+| Control outputs after reset | never unknown | 14 bits known | 14 bits known | as 1.1 (same RTL) | check-xprop (Icarus) |
+| Register clock pin slew at TT | at most 60 ps | 20.7 ps | 20.8 ps | 23.3 ps | sign-off |
+| Port registers to clock mean, SS | within 47.05 ps (func), 500 ps (shift) | 37.4 ps, 42.4 ps | 37.3 ps, 42.3 ps | 37.4 ps, 42.4 ps | sign-off |
+| Outline | die at most 29,341.3 um2 | 29,341.2 um2, 55.82% final | 29,341.2 um2, 55.84% final | 29,341.2 um2, 56.58% final | sign-off |
+| Static IR drop | 3% per rail | 2.10% (estimate) | 2.10% (estimate) | 2.10% (estimate) | sign-off |
+| Power at TT, workload | none | 132.8 mW (estimate) | 132.8 mW (estimate) | 132.85 mW (estimate) | sign-off |
+| Routing, DRC, LVS | no violation | 0, 0 judged markers, pass | 0, 0 judged markers, pass | 0, 0 judged markers, pass | sign-off |
+| Scan | every chain flushes | 16 chains, 442 to 443 flops | 16 chains, chain 3 of 444 flops | as 1.1, spare flops on no chain | check-scan |
+| Frozen against the start | as the configuration keeps | n/a | 141 cells added, 62 removed, 0 moved or resized, 661 nets rerouted | 2,006 cells added, 0 removed, moved or resized, 477 nets rerouted | sign-off frozen and goals |
+| Spares | spare plan, sections 3 and 4 | none | none | 56 groups; every register and gate within 28 um of each logic spare type (worst 22.8 um), every register within 36 um of a spare flop (worst 33.0 um) | report-spares |
+| Hand-off views | read as delivered | pass | pass, LEF pins equal to 1.0's | pass, LEF pins equal to 1.0's, spare map of 2,006 cells | check-handoff |
 
-The worst hold path at FF of release 1.1 is +11.65 ps. The ECO stage of
-R15 gives the slacks it expected beside those measured after routing:
+The stages give the slacks they expected beside those measured after
+routing. The 1.2 stage expects 1.1's figures, since it reads 1.1's SPEF,
+which leaves the new tie and clock wires out (DR-39).
 
-| Slack | 1.0 | Expected by the edit | After the route | Sign-off |
-|---|---|---|---|---|
-| Setup at SS | +85.9 ps | +97.4 ps | +86.2 ps | +86.2 ps |
-| Hold at FF | +5.4 ps | +12.0 ps | +11.7 ps | +11.65 ps |
+| Slack | 1.0 | 1.1 expected | 1.1 routed | 1.1 sign-off | 1.2 expected | 1.2 routed | 1.2 sign-off |
+|---|---|---|---|---|---|---|---|
+| Setup at SS | +85.9 ps | +97.4 ps | +86.2 ps | +86.2 ps | +86.2 ps | +88.2 ps | +88.2 ps |
+| Hold at FF | +5.4 ps | +12.0 ps | +11.7 ps | +11.65 ps | +11.7 ps | +11.5 ps | +11.45 ps |
 
 ## Open items and weaknesses
 
+- The mapping study (make eco2-study, runs/runs.rst, section 2.22) fits
+  release 1.1's change twice on the spares, with setup at SS through the
+  spares of +60.8 ps and +48.6 ps and hold above 44 ps. On R16's routed
+  layout it fails its own verdict, since fit 2's spare input far from the
+  driver of a low-slack old net takes the design's worst setup to -1.0 ps.
+  Three rounds of the assignment were run.
 - DR-26: a single wrong class bit can cancel a pending first half of the
   other class, so that a straddled header leaves flagged invalid and is
   counted in MALFORMED. Release 1.0 does the same, and no stored data
-  changes. It stays open in 1.1, since sector 0's class decides at once
-  whether the half is an orphan.
+  changes. It stays open in 1.1 and 1.2, since sector 0's class decides at
+  once whether the half is an orphan.
+- Release 1.2 holds less decap than 1.1: the spares took the sites of
+  2,218 fillers and decaps, and the decap lost was not measured.
+- Ten groups have no spare flop (g06, g24, g39, g56 and the six lane
+  channel groups), because no register of an ungated leaf without a spare
+  flop lies within 20 um. A spare flop takes the clock domain of the
+  register beside it, so near the north edge a clk_core fix may need a
+  group further away than the nearest.
+- read_spef drops earlier placement estimates (DR-39). The expect lines of
+  both ECO stages time their new nets with no wire, and eco/eco1_common.tcl
+  says otherwise in a comment. The 1.1 scripts are frozen, so it stays.
+- The 1.2 stage stops once on DRT-1231 at the same untouched flop pin
+  (u_egress.sector_data[497]/SI) in every run, and routes clean in the
+  second session. The cause was not found.
 - Two faults in one stream can lose one ingress credit or return one too
   many (port interface, section 9.1, 2,512 listed pairs). No single fault
   or single short flit does.
@@ -113,6 +143,8 @@ R15 gives the slacks it expected beside those measured after routing:
   which they load, so no port shows it. The R13 trial's draw for 1.1 also
   left 'first_entry == e' stuck at 1 for entry 32. The 1.1 bench now has a
   case that fails on that mutant, and R15's draw left only the first.
+- mk/eco2.mk repeats the view and check rules of mk/eco1.mk with other
+  folders, as the duplicates tool shows.
 - The duplicates tool finds steps of flow/eco.tcl (spacer, legalization,
   net clearing, routing and final views) and flow/grt.tcl's design read
   copied into eco/eco1_common.tcl, eco1_route.tcl and eco1_final.tcl. The
