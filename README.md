@@ -164,28 +164,31 @@ which leaves the new tie and clock wires out (DR-39).
 
 The test command is `make ci` (what .ci/run calls): the sign-off command's
 lock, design, bench, coverage and mutants checks of release 1.0, its lock,
-design and bench checks of release 1.1 on the patched copy, the latency
+design and bench checks of releases 1.1 and 1.2 on the patched copy, the latency
 and four-state reset checks, synthesis through placement and scan
 stitching, `signoff run --early` on the placed database, the floorplan
-check and its failing cases. It passed on a clean clone of 747d9c5 in 15
-minutes.
+check and its failing cases. CICLONE
 
 `make signoff` builds release 1.0 to GDS and the hand-off views, then the
-ECO of 1.1 and its views, runs the sign-off command on both configurations
-side by side, and then the project's own checks and failing cases on both
-layouts: scan flush on the final netlist, Vt mix, strap track share, GDS
-layer scan, clock slew and balance, the scan enable report, the hand-off
-checks and the integration report. A release run is `make signoff
+ECO of 1.1, the spare stage of 1.2 and their views, runs the sign-off
+command on the three configurations side by side, and then the project's
+own checks and failing cases on every layout: scan flush on the final
+netlist, Vt mix, strap track share, GDS layer scan, clock slew and
+balance, the scan enable report, the hand-off checks and the integration
+report, and for 1.2 the timing of both modes at SS, TT and FF (make
+eco2-check) and the spare report (make eco2-report-spares). A release run is `make signoff
 SIGNOFF_FLAGS=--release`, which compares the figures with runs/signoff.csv
 (written by runs with `--record`).
 
-`make handoff` writes build/handoff/ (1.0) and build/eco1/handoff/ (1.1):
+`make handoff` writes build/handoff/ (1.0), build/eco1/handoff/ (1.1) and
+build/eco2/handoff/ (1.2, with the spare map lumajang_hte_spares.csv):
 GDS, LEF abstract, Liberty at SS, TT and FF, the final netlist, SPEF, both
 SDC modes with resolved port delays, the seven-metal technology LEF and its
-set-up script. `make check-handoff` reads both back, and compares the LEF
-pins of 1.1 with 1.0's. `make eco1-src`, `make eco1-synth`, `make eco1` and
+set-up script. `make check-handoff` reads them back, and compares the LEF
+pins of 1.1 and 1.2 with 1.0's. `make eco1-src`, `make eco1-synth`, `make eco1` and
 `make eco1-sim` make the patched copy, its reference netlist, the ECO
-layout and the copy's bench runs. `make model` runs the Murphi models,
+layout and the copy's bench runs. `make eco2` builds the spare layout,
+and `make eco2-study` runs the mapping study of a fix on the spares. `make model` runs the Murphi models,
 including the 1.1 framing rule (outside CI).
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
