@@ -289,15 +289,15 @@ Worst reach of a logic spare type      22.8 um (gates), 21.8 um (registers)
 95th percentile, logic spare types     15.2 um (gates), 15.0 um (registers)
 Reach of the spare flop, registers     33.0 um worst, 22.2 um at the 95th
                                        percentile
-Mapping study, fit 1                   +60.8 ps setup at SS through the
-                                       spares, design worst +5.5 ps
-Mapping study, fit 2                   +48.6 ps through the spares, design
-                                       worst -1.0 ps
-Hold at FF through the spares          above 44 ps in both fits
+Mapping study, fit 1                   +60.7 ps setup at SS through the
+                                       spares, design worst +35.7 ps
+Mapping study, fit 2                   +26.4 ps through the spares, design
+                                       worst +26.4 ps
+Hold at FF through the spares          above 47 ps in both fits
 =====================================  ======================================
 
-The study fails its own verdict on fit 2 by 1.0 ps of setup on a path
-that the fix does not pass through. A spare input far from the driver of
-an old net of low slack adds wire to that net, which slows the net's other
-loads. A fix must therefore keep such inputs near the driver, or buffer
-them there.
+Both fits pass. A spare input far from the driver of an old net of low
+slack adds wire to that net and slows its other loads, which took the
+design's worst setup to -1.0 ps before the study fed such inputs from a
+spare BUFx2 beside the driver. A fix must do the same. Each group holds
+one BUFx2, and the two fits took 15 of them.

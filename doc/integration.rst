@@ -716,6 +716,7 @@ changes the chain lengths of section 8.
 
 Cones of more than one group's worth of gates must be split into whole
 fan-in trees, one tree to a group, and two fixes in one region must share
-the near groups. The mapping study fitted release 1.1's change twice in
-that way (runs/runs.rst, section 2.22), and the fix's added load on old
-nets of low slack must be checked as well.
+the near groups. A spare input on an old net of low slack is fed from a
+spare BUFx2 beside the net's driver, so that the fix does not slow the
+net's other loads. The mapping study fitted release 1.1's change twice in
+that way (runs/runs.rst, section 2.22).

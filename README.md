@@ -102,11 +102,13 @@ which leaves the new tie and clock wires out (DR-39).
 ## Open items and weaknesses
 
 - The mapping study (make eco2-study, runs/runs.rst, section 2.22) fits
-  release 1.1's change twice on the spares, with setup at SS through the
-  spares of +60.8 ps and +48.6 ps and hold above 44 ps. On R16's routed
-  layout it fails its own verdict, since fit 2's spare input far from the
-  driver of a low-slack old net takes the design's worst setup to -1.0 ps.
-  Three rounds of the assignment were run.
+  release 1.1's change twice on R16's spares and passes, the worse fit at
+  +26.4 ps setup at SS and +47.7 ps hold at FF, design-wide too. It needed
+  four rounds of the assignment, and a fix must feed spare inputs on old
+  nets of low slack from a spare BUFx2 beside the driver. Each group holds
+  one BUFx2, and the two fits took 15 of 56. The study's failure when no
+  buffer is free was not seen on a bad input, and its timing rests on
+  placement estimates of the changed nets.
 - DR-26: a single wrong class bit can cancel a pending first half of the
   other class, so that a straddled header leaves flagged invalid and is
   counted in MALFORMED. Release 1.0 does the same, and no stored data
