@@ -97,6 +97,10 @@ Leakage at TT                          about 2 uW (the Liberty average
                                        leakage of the tied states)
 =====================================  ===================================
 
+The sign-off power check of run R16 measured 1.4 uW more leakage at TT
+than release 1.1 (2.6317 mW against 2.6303 mW), and 14.6 uW more clock
+power, the clock pins of the 46 spare flops.
+
 4 Placement
 ===========
 
