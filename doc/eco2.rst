@@ -284,6 +284,7 @@ Two project scripts measure the plan on the final database.
   without reusing a spare.
 
 The figures of both scripts on the layout of run R16 are the following.
+The release run R17 gave the same on its own build of that layout.
 
 =====================================  ======================================
 Measure                                R16, last trial

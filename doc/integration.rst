@@ -674,8 +674,9 @@ Hold inside the block, FF   at least 10 ps, for flat timing at the top
 ==========================  ================================================
 
 The figures of release 1.2 below come from the sign-off of run R16's last
-trial (runs/runs.rst, section 2.21), and the table compares them with
-release 1.1 (R15).
+trial (runs/runs.rst, section 2.21), which the release run R17 gave again
+from synthesis to the last digit. The table compares them with release
+1.1 (R15 and R17).
 
 =========================================  ================  ================
 Figure                                     Release 1.1       Release 1.2

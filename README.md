@@ -11,7 +11,7 @@ port controller under their own credits. An AXI4-Lite slave on clk_cfg
 built with `LANES = 4` on ASAP7 with a seven-metal stack (no M8 or M9), with
 twenty FakeRAM macros.
 
-![Routed layout of release 1.1 (run R15), written by flow/abstract.tcl](doc/images/routed_1.1.png)
+![Routed layout of release 1.2 (run R17), written by flow/abstract.tcl](doc/images/routed_1.2.png)
 
 The specification is doc/interface.rst (ports, registers, conflicts) and
 doc/plan.rst (pipeline, clocking, floorplan, grid, budgets). Release 1.1
@@ -26,9 +26,9 @@ and runs/runs.rst records the runs.
 
 | Version | Commit | Sign-off runs |
 |---|---|---|
-| 1.0 | 59a0346 | R12: SIGNOFF PASS with `--record`, then `--release` (16 of 16 figures matched). R14: a clean clone of 47275bc, which adds only the locked ECO limits, built from synthesis and gave SIGNOFF PASS with `--release`. R15 signed it off again beside 1.1. |
-| 1.1 | 9bce391 | R15: the ECO of 1.1 on R14's build of 1.0, SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) on commit 813c3a4 |
-| 1.2 | not yet tagged | R16: the spare stage on R15's build of 1.1, SIGNOFF PASS with `--record` (commit 8bc4441). R17: a clean clone of f44cf75 built from synthesis with `make signoff THREADS=8 SIGNOFF_FLAGS=--release`: not yet finished |
+| 1.0 | 59a0346 | R12: SIGNOFF PASS with `--record`, then `--release` (16 of 16 figures matched). R14: a clean clone of 47275bc, which adds only the locked ECO limits, built from synthesis and gave SIGNOFF PASS with `--release`. R15 and R17 signed it off again beside 1.1 and 1.2. |
+| 1.1 | 9bce391 | R15: the ECO of 1.1 on R14's build of 1.0, SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) on commit 813c3a4. R17 built it again from synthesis with the same figures. |
+| 1.2 | RELEASE12 | R16: the spare stage on R15's build of 1.1, SIGNOFF PASS with `--record` (commit 8bc4441). R17: one build of commit f44cf75 from synthesis in a clean clone, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`: SIGNOFF PASS on all three releases, record 16 of 16 each, every own check passed, exit 0 in 3 h 39 min |
 
 Release 1.1 is commit 9bce391, which changes no input of the build after
 813c3a4, which R15 built. It adds the routed picture of 1.1 and the
@@ -64,14 +64,15 @@ layout to its start. For 1.2 it keeps ports, pins, pin order, outline,
 placement, netlist, logic and clock tree, with only the spare and tie
 cells excepted.
 
-Release 1.2's figures come from R16, the spare stage run on R15's build of
-1.1 (runs/runs.rst, section 2.21). Its last trial gave SIGNOFF PASS with
-`--record`, and make eco2-check, eco2-report-spares, eco2-check-handoff and
-eco2-cases passed on it. R17, one build of commit f44cf75 from synthesis
-in a clean clone with `make signoff THREADS=8 SIGNOFF_FLAGS=--release`,
-was started for release 1.2 and has not yet given its result.
+R17 is one build of commit f44cf75 from synthesis in a clean clone. `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release` built releases 1.0, 1.1 and 1.2
+and their views, gave SIGNOFF PASS on the three configurations with 16 of
+16 recorded figures matched for each, passed every own check and failing
+case on every layout and exited with status 0 after 3 hours 39 minutes
+(runs/runs.rst, section 2.23). Its figures equal those of R14 (1.0), R15
+(1.1) and R16 (1.2) to the last digit, and the table below gives them.
 
-| Target | Limit | Release 1.0 (R12, R14) | Release 1.1 (R15) | Release 1.2 (R16) | By |
+| Target | Limit | Release 1.0 (R12, R14, R17) | Release 1.1 (R15, R17) | Release 1.2 (R16, R17) | By |
 |---|---|---|---|---|---|
 | Throughput | at least 544 Gb/s | 544 Gb/s | 544 Gb/s | 544 Gb/s | sign-off bench |
 | Bench, coverage, mutants | every run; 90% lines and branches | 13 of 13; 99.4% lines, 98.1% branches; mutants 96.7% (1 survivor) | the same | the same | sign-off |
@@ -133,13 +134,11 @@ which leaves the new tie and clock wires out (DR-39).
 - The netlist patch is found by simulating both synthesized netlists on
   random patterns. Only sign-off's equivalence check proves it, and it
   passed on R13 and R15.
-- R15 is not a build of one commit from synthesis: R14 built release 1.0
-  from a clean clone of 47275bc, and the clone was then moved to the 1.1
-  commits, whose changes touch no input of 1.0's stages, as make's content
-  digests showed by rebuilding none of them.
 - The hand-off SDC of release 1.1 reads the functional setup at FF 2.5 ps
   below sign-off (+349.284 ps against +351.793 ps), because it keeps the
   reference register chosen at SS. Every other slack equals sign-off's.
+  That of release 1.2 reads it 0.5 ps above (+351.461 ps against +350.97
+  ps).
 - One mutant of each sign-off draw survives: clk_core inverted at the clock
   gate of class-buffer entry 20, whose flags are never read in a cycle in
   which they load, so no port shows it. The R13 trial's draw for 1.1 also
