@@ -28,7 +28,7 @@ and runs/runs.rst records the runs.
 |---|---|---|
 | 1.0 | 59a0346 | R12: SIGNOFF PASS with `--record`, then `--release` (16 of 16 figures matched). R14: a clean clone of 47275bc, which adds only the locked ECO limits, built from synthesis and gave SIGNOFF PASS with `--release`. R15 and R17 signed it off again beside 1.1 and 1.2. |
 | 1.1 | 9bce391 | R15: the ECO of 1.1 on R14's build of 1.0, SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) on commit 813c3a4. R17 built it again from synthesis with the same figures. |
-| 1.2 | RELEASE12 | R16: the spare stage on R15's build of 1.1, SIGNOFF PASS with `--record` (commit 8bc4441). R17: one build of commit f44cf75 from synthesis in a clean clone, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`: SIGNOFF PASS on all three releases, record 16 of 16 each, every own check passed, exit 0 in 3 h 39 min |
+| 1.2 | c790edc | R16: the spare stage on R15's build of 1.1, SIGNOFF PASS with `--record` (commit 8bc4441). R17: one build of commit f44cf75 from synthesis in a clean clone, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`: SIGNOFF PASS on all three releases, record 16 of 16 each, every own check passed, exit 0 in 3 h 39 min |
 
 Release 1.1 is commit 9bce391, which changes no input of the build after
 813c3a4, which R15 built. It adds the routed picture of 1.1 and the
@@ -37,7 +37,10 @@ single wrong sector index or class bit, and after one flit cut short by
 the port controller (port interface, section 9.1). It closes DR-17, the
 extra credit of release 1.0. No port, pin, clock or budget changes.
 
-Release 1.2 has release 1.1's function and adds 56 groups of spare cells
+Release 1.2 is commit c790edc, which changes no input of the build after
+f44cf75, which R17 built. Later commits than f44cf75 change the mapping
+study, which is not part of the build, and the documents. Release 1.2 has
+release 1.1's function and adds 56 groups of spare cells
 (1,894 spares and 112 tie cells) in the free sites of 1.1's routed
 layout, so that a later fix can be made in the metal and via layers
 alone. No cell of 1.1 is moved, resized or removed, and the ports, pins
