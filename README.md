@@ -106,7 +106,7 @@ which leaves the new tie and clock wires out (DR-39).
 ## Open items and weaknesses
 
 - The mapping study (make eco2-study, runs/runs.rst, section 2.22) fits
-  release 1.1's change twice on R16's spares and passes, the worse fit at
+  release 1.1's change twice on the spares of R16 and of R17 and passes, the worse fit at
   +26.4 ps setup at SS and +47.7 ps hold at FF, design-wide too. It needed
   four rounds of the assignment, and a fix must feed spare inputs on old
   nets of low slack from a spare BUFx2 beside the driver. Each group holds
@@ -118,6 +118,11 @@ which leaves the new tie and clock wires out (DR-39).
   counted in MALFORMED. Release 1.0 does the same, and no stored data
   changes. It stays open in 1.1 and 1.2, since sector 0's class decides at
   once whether the half is an orphan.
+- The bound on the spare flop's reach at the 95th percentile was first
+  22 um, with no derivation, and R16 measured 22.19 um. It is now 24 um,
+  derived from the delay of a fix in the spare plan, section 4. The stage
+  rerouted 477 nets against a bound of 500, where the plan's estimate was
+  393.
 - Release 1.2 holds less decap than 1.1: the spares took the sites of
   2,218 fillers and decaps, and the decap lost was not measured.
 - Ten groups have no spare flop (g06, g24, g39, g56 and the six lane
