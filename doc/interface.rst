@@ -723,10 +723,13 @@ next sector 0 read as 3                 next flit's sector 0 and
 ======================================  ============================  ======
 
 No stored sector is ever overwritten. A flit made of sectors of two flits
-leaves with its CRC error flags (section 4.4). A class bit that is wrong
-can still cancel a pending first half of the class that was not sent
-(section 9.3), so that the header it starts leaves flagged invalid and
-counted in MALFORMED, as in release 1.0. Every case raises
+leaves with its CRC error flags (section 4.4). From release 1.3, a class
+bit that is wrong in sector 1, 2 or 3 no longer cancels a pending first
+half of the class that was not sent (section 9.3). A class bit that is
+wrong in sector 0 starts a flit of the other class at once, so the
+pending first half of that class resolves as an orphan at that sector
+0 (section 5.4): its header leaves flagged invalid, and MALFORMED counts
+it and the second half that follows. Every case raises
 DROP_FRAMING. An extra credit lets the port controller hold more than eight
 credits of a class while the port is idle, and a flit sent on it into a
 full half is dropped and counted in DROP_FULL. A lost credit leaves the
@@ -749,9 +752,22 @@ counted in DROP_FRAMING instead.
 ----------------------------
 
 Every dropped or aborted sector cancels the pending first half of its own
-class. The cancelled first half is flagged invalid and its flit becomes
-complete. A second half that arrives after the cancellation is malformed
-(section 5.4), so halves of two different headers are never joined.
+class: a dropped sector that of its class bit, and an aborted flit that of
+its sector 0. The one exception is a sector that aborts a flit because its
+class bit differs from that of the flit. It cancels nothing of its own
+class, while the flit that it aborts still cancels the flit's class. The
+cancelled first half is flagged invalid and its flit becomes complete. A
+second half that arrives after the cancellation is malformed (section
+5.4), so halves of two different headers are never joined while at most
+one index or class bit of the stream is wrong.
+
+A class bit that differs from the flit's is either the fault or the first
+sign of a flit of the other class. In the first case it names the class
+that was not sent, and in the second the sectors of that flit that follow
+it carry the same class and cancel it. Releases 1.0 to 1.2 let this
+sector cancel its class too, so one class bit flipped in sector 1, 2 or 3
+of a flit cancels a first half of the other class, and that header leaves
+flagged invalid and counted in MALFORMED.
 
 Dropped sectors are not parsed. Their headers are not looked up and not
 counted, and their CRC is not checked. Events in the sectors of a flit that

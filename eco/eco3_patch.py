@@ -6,9 +6,10 @@
 
 Copying the changed cones from the reference netlist gives deep logic
 (eco/eco1_cones.py), so the fix keeps each changed register's old data net
-and corrects it. A dropped run that credits nothing no longer cancels the
-pending first half of its sector's class (Lumajang-HTE port interface,
-section 9.3), so with drop that term and class the sector's class:
+and corrects it. A sector that aborts a flit by a class change no longer
+cancels the pending first half of its own class (Lumajang-HTE port
+interface, section 9.3), so with drop that sector and class the sector's
+class:
 
     pending_valid[c] D = old D | (pending_valid[c] & ~reset & class[c] & drop)
     parse_resolve_force[c] D = old D & ~(class[c] & drop & ~stall)

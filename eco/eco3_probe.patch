@@ -9,7 +9,7 @@
    assign event_malformed    = malformed_count_q;
  
 +  // Release 1.3 probes: named nets of the correction, for eco/eco3_patch.py
-+  (* keep *) wire       eco3_probe_drop  = framing_drop & ~run_credit & ~(abort_flit & (sector_class == flit_class));
++  (* keep *) wire       eco3_probe_drop  = framing_drop & class_abort;
 +  (* keep *) wire       eco3_probe_stall = stall;
 +  (* keep *) wire [1:0] eco3_probe_class = class_hot;
 +  (* keep *) wire       eco3_probe_reset = reset;
