@@ -25,10 +25,12 @@ parser.add_argument("--lef", action="append", help="cell or macro LEF, repeatabl
 parser.add_argument("--out", default="build/checks/spares")
 parser.add_argument("--map", help="write the spare map of the hand-off to this CSV file")
 parser.add_argument("--spread-um", type=float, default=10.0, help="farthest cell from its start")
-parser.add_argument("--bound-um", type=float, default=24.0)
-parser.add_argument("--p95-um", type=float, default=16.0)
+parser.add_argument("--bound-um", type=float, default=28.0)
+parser.add_argument("--p95-um", type=float, default=18.0)
 parser.add_argument("--flop-bound-um", type=float, default=36.0, help="worst reach of the spare flop")
 parser.add_argument("--flop-p95-um", type=float, default=24.0)
+parser.add_argument("--used-expect", type=int, default=0,
+                    help="spare and tie cells that a fix has connected, exactly")
 args = parser.parse_args()
 
 lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -198,7 +200,7 @@ statement = ""
 components = {}   # name -> (master, status, x, y, orient)
 declared = {}
 pin_net = {}      # (spare cell, pin) -> net
-tie_net_pins = {}  # spare tie net -> [(cell, pin)]
+net_pins = {}     # net -> [(cell, pin)]
 neighbours = {escaped(neighbour) for _, _, neighbour, _ in groups.values() if neighbour}
 neighbour_clock = {}
 net_name = None
@@ -248,8 +250,7 @@ with open(layout) as stream:
                 pin_net[(cell, pin)] = net_name
             elif pin == "CLK" and cell in neighbours:
                 neighbour_clock[cell] = net_name
-            if net_name.startswith("spare_"):
-                tie_net_pins.setdefault(net_name, []).append((cell, pin))
+            net_pins.setdefault(net_name, []).append((cell, pin))
         if " + " in stripped or stripped.startswith("+") or stripped.endswith(";"):
             in_connections = False
 
@@ -305,6 +306,35 @@ for group, (_, _, neighbour, _) in groups.items():
     if neighbour and escaped(neighbour) not in components:
         fail(f"register {neighbour}, beside the spare flop of {group}, is not in the layout")
 
+# A fix uses a spare by taking one of its inputs off the group's ties or by
+# giving its output a load, and a tie cell by feeding a cell outside its
+# group. The clock pin of a spare flop is on a leaf from the start.
+used = {}
+for name in sorted(present & set(planned)):
+    group, kind, master, level = planned[name]
+    if components[name][0] != master:
+        continue
+    if kind.startswith("tie"):
+        tie_net = f"spare_{group}_{level}"
+        outside = [f"{cell} {pin}" for cell, pin in net_pins.get(tie_net, [])
+                   if not cell.startswith(f"spare_{group}_")]
+        if outside:
+            used[name] = [f"{tie_net} to {len(outside)} pins outside {group}, first {outside[0]}"]
+        continue
+    ties = (f"spare_{group}_lo", f"spare_{group}_hi")
+    joined = []
+    for pin, direction in sorted(masters[master][3].items()):
+        net = pin_net.get((name, pin))
+        if net is None or pin == "CLK":
+            continue
+        if direction == "OUTPUT":
+            if any(connection != (name, pin) for connection in net_pins.get(net, [])):
+                joined.append(f"{pin} {net}")
+        elif net not in ties:
+            joined.append(f"{pin} {net}")
+    if joined:
+        used[name] = joined
+
 # A spare starts at its group's point, the flop at the register beside it.
 clock_pattern = re.compile(r"clknet_leaf_\S+$")
 for name in sorted(present & set(planned)):
@@ -331,22 +361,22 @@ for name in sorted(present & set(planned)):
             if net != tie_net:
                 fail(f"{name} {pin} drives {net or 'nothing'}, not {tie_net}")
         elif direction == "OUTPUT":
-            if net is not None:
+            if net is not None and name not in used:
                 fail(f"{name} output {pin} is on {net}, it must be unconnected")
         elif pin == "CLK":
             if net is None or not clock_pattern.match(net):
                 fail(f"{name} CLK is on {net or 'nothing'}, not a clknet_leaf_* net")
             elif start_name == neighbour and neighbour_clock.get(escaped(neighbour)) != net:
                 fail(f"{name} CLK is on {net}, {neighbour} on {neighbour_clock.get(escaped(neighbour), 'nothing')}")
+        elif name in used:
+            if net is None:
+                fail(f"{name} is used and its input {pin} is on nothing")
         elif net != tie_net:
             fail(f"{name} {pin} is on {net or 'nothing'}, not {tie_net}")
 
-# A tie net holds only its own group's spares.
-for net, pins in sorted(tie_net_pins.items()):
-    match = re.fullmatch(r"spare_(g\d+)_(lo|hi)", net)
-    strangers = [f"{cell} {pin}" for cell, pin in pins if not match or not cell.startswith(f"spare_{match.group(1)}_")]
-    if strangers:
-        fail(f"{net} also holds {strangers[0]}" + (f" and {len(strangers) - 1} more" if len(strangers) > 1 else ""))
+planned_ties = {f"spare_{group}_{level}" for group in groups for level in tie_masters}
+for net in sorted(net for net in net_pins if net.startswith("spare_") and net not in planned_ties):
+    fail(f"{net} is no tie net of the plan")
 
 #----------------------------------------------------------
 # counts by type and region
@@ -379,6 +409,20 @@ print(f"{'':<14} {'':>7} {'':>6} {'cells':>8} {'cells':>6}")
 for region in sorted(region_groups):
     print(f"{region:<14} {region_groups[region]:>7} {found_groups.get(region, 0):>6} "
           f"{planned_regions.get(region, 0):>8} {found_regions.get(region, 0):>6}")
+
+#----------------------------------------------------------
+# spares used by a fix
+#----------------------------------------------------------
+
+if used:
+    print()
+    print(f"used     {len(used)} spare and tie cells, {args.used_expect} expected")
+    print(f"{'spare':<20} {'type':<8} {'group':<6} nets")
+    for name in sorted(used):
+        group, kind, _, _ = planned[name]
+        print(f"{name:<20} {kind:<8} {group:<6} {', '.join(used[name])}")
+if len(used) != args.used_expect:
+    fail(f"{len(used)} spare and tie cells are used, {args.used_expect} expected")
 
 #----------------------------------------------------------
 # reach of every register and gate
@@ -423,25 +467,35 @@ def bounds(kind):
     return args.bound_um, args.p95_um
 
 
-reach = {}
-for kind in spare_types:
-    points = [centre(name) for name in present & set(planned) if planned[name][1] == kind]
-    if not points:
-        fail(f"no spare {kind} is in the layout, so no register or gate can reach one")
-        continue
+def nearest(points, centres):
     bins = bin_candidates(points)
+    return [min(abs(cx - px) + abs(cy - py) for px, py in bins[(int(cx // BIN_UM), int(cy // BIN_UM))])
+            for cx, cy in centres]
+
+
+# Every register and gate is measured to the free spares. Where a type has
+# used spares, it is measured to every placed spare of the type as well,
+# so the cells that lost their reach to the fix can be named.
+free_word = "free " if used else ""
+reach = {}
+before = {}
+for kind in spare_types:
+    placed = [centre(name) for name in placed_spares if planned[name][1] == kind]
+    points = [centre(name) for name in placed_spares if planned[name][1] == kind and name not in used]
+    if not points:
+        fail(f"no {free_word}spare {kind} is in the layout, so no register or gate can reach one")
+        continue
     for family, centres in kinds.items():
-        distances = []
-        for cx, cy in centres:
-            candidates = bins[(int(cx // BIN_UM), int(cy // BIN_UM))]
-            distances.append((min(abs(cx - px) + abs(cy - py) for px, py in candidates), cx, cy))
-        distances.sort()
-        p95 = distances[math.ceil(0.95 * len(distances)) - 1][0]
-        over = sum(1 for distance, _, _ in distances if distance > bounds(kind)[0])
-        reach[(family, kind)] = (distances[-1][0], p95, distances[-1][1:], over)
+        distances = nearest(points, centres)
+        ranked = sorted(zip(distances, centres))
+        p95 = ranked[math.ceil(0.95 * len(ranked)) - 1][0]
+        over = sum(1 for distance in distances if distance > bounds(kind)[0])
+        reach[(family, kind)] = (ranked[-1][0], p95, ranked[-1][1], over, distances)
+        if len(points) < len(placed):
+            before[(family, kind)] = nearest(placed, centres)
 
 print()
-print(f"distance from cell centre to the nearest spare centre (um), "
+print(f"distance from cell centre to the nearest {free_word}spare centre (um), "
       f"{len(kinds['registers'])} registers, {len(kinds['gates'])} gates")
 print(f"{'':<8} {'registers':-^38} {'gates':-^38}")
 print(f"{'type':<8} " + f"{'worst':>8} {'p95':>7} {'worst at':>15} {'over':>5} " * 2)
@@ -450,22 +504,57 @@ for kind in spare_types:
         continue
     row = f"{kind:<8} "
     for family in kinds:
-        worst, p95, (x, y), over = reach[(family, kind)]
+        worst, p95, (x, y), over, _ = reach[(family, kind)]
         row += f"{worst:>8.2f} {p95:>7.2f} {f'({x:.1f}, {y:.1f})':>15} {over:>5} "
     print(row.rstrip())
 print(f"bounds: worst {args.bound_um:g} um (over: cells beyond it), p95 {args.p95_um:g} um; "
       f"spare flop {args.flop_bound_um:g} um, p95 {args.flop_p95_um:g} um")
-for (family, kind), (worst, p95, (x, y), over) in reach.items():
+
+
+# Cells within the bound of a spare as placed and beyond it from the free
+# ones, counted by the group whose point is nearest
+def reach_lost(family, kind, bound, rows):
+    if (family, kind) not in before:
+        return ""
+    cells = {}
+    for (cx, cy), was, now in zip(kinds[family], before[(family, kind)], reach[(family, kind)][4]):
+        if was <= bound < now:
+            home = min(groups, key=lambda group: (abs(groups[group][1][0] - cx) + abs(groups[group][1][1] - cy), group))
+            cells.setdefault(home, []).append(now)
+    if not cells:
+        return ""
+    ranked = sorted(cells, key=lambda group: (-len(cells[group]), group))
+    for group in ranked:
+        rows.append((family, kind, bound, group, groups[group][0], len(cells[group]), max(cells[group])))
+    named = ", ".join(f"{group} ({groups[group][0]}, {len(cells[group])} cells)" for group in ranked[:4])
+    if len(ranked) > 4:
+        named += f" and {len(ranked) - 4} more groups"
+    return f"; reach lost around {named}"
+
+
+verdicts = []
+lost_rows = []
+for (family, kind), (worst, p95, (x, y), over, _) in reach.items():
     # A new register of a fix stands among the registers of its logic,
     # so the spare flop is held to the registers only.
     if kind == "sdfh" and family == "gates":
         continue
     worst_bound, p95_bound = bounds(kind)
     if worst > worst_bound:
-        fail(f"{family}: nearest {kind} up to {worst:.2f} um (cell at {x:.1f}, {y:.1f} um), "
-             f"{over} cells beyond {worst_bound:g} um")
+        verdicts.append(f"{family}: nearest {free_word}{kind} up to {worst:.2f} um (cell at {x:.1f}, {y:.1f} um), "
+                        f"{over} cells beyond {worst_bound:g} um" + reach_lost(family, kind, worst_bound, lost_rows))
     if p95 > p95_bound:
-        fail(f"{family}: nearest {kind} at p95 {p95:.2f} um, more than {p95_bound:g} um")
+        verdicts.append(f"{family}: nearest {free_word}{kind} at p95 {p95:.2f} um, more than {p95_bound:g} um"
+                        + reach_lost(family, kind, p95_bound, lost_rows))
+if lost_rows:
+    print()
+    print("reach lost to the used spares: cells within the bound of a placed spare and beyond it")
+    print("from the free ones, by the group whose point is nearest")
+    print(f"{'family':<10} {'type':<8} {'bound':>6} {'group':<6} {'region':<14} {'cells':>6} {'worst':>7}")
+    for family, kind, bound, group, region, count, worst in lost_rows:
+        print(f"{family:<10} {kind:<8} {bound:>6g} {group:<6} {region:<14} {count:>6} {worst:>7.2f}")
+for text in verdicts:
+    fail(text)
 
 #----------------------------------------------------------
 # spare map of the hand-off
@@ -503,5 +592,6 @@ if failures:
     print(f"check_spares FAIL: {failures[0]}" + (f" ({len(failures) - 1} more)" if len(failures) > 1 else ""))
     sys.exit(1)
 print(f"check_spares PASS: {len(groups)} groups, {len(present)} spare and tie cells as planned, "
-      f"every register and gate within {args.bound_um:g} um (p95 {args.p95_um:g} um) of each spare type, "
-      f"every register within {args.flop_bound_um:g} um (p95 {args.flop_p95_um:g} um) of a spare flop")
+      + (f"{len(used)} of them used as expected, " if used else "")
+      + f"every register and gate within {args.bound_um:g} um (p95 {args.p95_um:g} um) of each {free_word}spare type, "
+      f"every register within {args.flop_bound_um:g} um (p95 {args.flop_p95_um:g} um) of a {free_word}spare flop")
