@@ -32,6 +32,22 @@ proc pin_net_name {inst pin} {
     return [[$iterm getNet] getName]
 }
 
+# A fix uses a spare by taking an input other than the clock off its
+# group's tie nets or by giving its output a load.
+proc spare_state {inst} {
+    regexp {^spare_(g\d+)_} [$inst getName] -> group
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { return used }
+        } elseif {[$net getName] ni [list spare_${group}_lo spare_${group}_hi]} {
+            return used
+        }
+    }
+    return free
+}
+
 set mode $::env(ECO2_STUDY_MODE)
 
 #----------------------------------------------------------
@@ -47,8 +63,8 @@ if {$mode eq "dump"} {
         set name [$inst getName]
         if {![regexp {^spare_g\d+_[a-z0-9]+_\d+$} $name]} continue
         lassign [centre $inst] x y
-        puts $dump [format "spare\t%s\t%s\t%.3f\t%.3f\t%s" $name [[$inst getMaster] getName] \
-            $x $y [pin_net_name $inst CLK]]
+        puts $dump [format "spare\t%s\t%s\t%.3f\t%.3f\t%s\t%s" $name [[$inst getMaster] getName] \
+            $x $y [pin_net_name $inst CLK] [spare_state $inst]]
     }
 
     set request [open $::env(ECO2_STUDY_REQUEST)]
