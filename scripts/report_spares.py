@@ -376,7 +376,7 @@ for name in sorted(present & set(planned)):
 
 planned_ties = {f"spare_{group}_{level}" for group in groups for level in tie_masters}
 for net in sorted(net for net in net_pins if net.startswith("spare_") and net not in planned_ties):
-    fail(f"{net} is no tie net of the plan")
+    fail(f"{net} is not a tie net of the plan")
 
 #----------------------------------------------------------
 # counts by type and region
