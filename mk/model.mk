@@ -38,7 +38,7 @@ define model_fail
 	! cmp -s model/$(2).m $(MODEL_DIR)/$(1).m
 	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1; test $$? -eq 1
 	grep -Eq '$(4)' $(MODEL_DIR)/$(1).log
-	@echo "model $(1): fails as expected ($$(grep -Eo '$(4)' $(MODEL_DIR)/$(1).log | head -1))"
+	@echo "model $(1): fails as expected ($$(grep -Eo '$(4)' $(MODEL_DIR)/$(1).log | head -1)), $$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $(MODEL_DIR)/$(1).log)"
 endef
 
 #----------------------------------------------------------
@@ -48,7 +48,8 @@ endef
 # The framing runs take four sectors per flit and class faults, and
 # leave out second passes and table accesses to end in time.
 FRAMING_SIZES := s/SECTORS     : 2;/SECTORS     : 4;/;s/LOOKUPS     : 2;/LOOKUPS     : 1;/;s/ACCESSES    : 1;/ACCESSES    : 0;/;s/CLASS_FAULT : 0;/CLASS_FAULT : 1;/
-RELEASE_10    := s/FRAMING     : 2;/FRAMING     : 1;/
+RELEASE_12    := s/CANCEL      : 2;/CANCEL      : 1;/
+RELEASE_10    := s/FRAMING     : 2;/FRAMING     : 1;/;$(RELEASE_12)
 FRAMING_ERROR := framing credit for no broken flit|framing credit of the wrong class|broken flit returns its credit
 
 model: model-tools
@@ -59,6 +60,8 @@ model: model-tools
 	$(call model_fail,pipeline_index_framing,hte_pipeline,$(RELEASE_10),$(FRAMING_ERROR))
 	$(call model_fail,pipeline_counted_framing,hte_pipeline,s/FRAMING     : 2;/FRAMING     : 0;/,framing out of step)
 	$(call model_fail,pipeline_gap_refill,hte_pipeline,s/KEEP_GAP    : 1;/KEEP_GAP    : 0;/,lane cycle in time)
-	$(call model_fail,pipeline_no_cancel,hte_pipeline,s/CANCEL      : 1;/CANCEL      : 0;/,two different headers)
+	$(call model_fail,pipeline_no_cancel,hte_pipeline,s/CANCEL      : 2;/CANCEL      : 0;/,two different headers)
 	$(call model_pass,pipeline_framing,hte_pipeline,$(FRAMING_SIZES))
 	$(call model_fail,pipeline_framing_release10,hte_pipeline,$(FRAMING_SIZES);$(RELEASE_10),$(FRAMING_ERROR))
+	$(call model_fail,pipeline_framing_release12,hte_pipeline,$(FRAMING_SIZES);$(RELEASE_12),fault-free flits not joined)
+

@@ -32,8 +32,10 @@ const
 
   -- 1 lets a fault flip a class bit as well as replace an index
   CLASS_FAULT : 0;
-  -- 0 lets a dropped flit leave its class's first half pending
-  CANCEL      : 1;
+  -- drops that cancel a pending first half: 0 none, 1 release 1.2
+  -- (class bit of every dropped sector), 2 release 1.3 (class that a
+  -- dropped run credits)
+  CANCEL      : 2;
   -- 0 position counted from reset, 1 release 1.0, 2 release 1.1
   FRAMING     : 2;
   -- 0 ingress register refills while the parse stage holds
@@ -61,6 +63,7 @@ type
     position : index_t;
     pass     : 1..2;
     mixed    : boolean;
+    guarded  : boolean;
   end;
 
   entry_t : record
@@ -78,6 +81,8 @@ var
   sender_pos     : index_t;
   sender_open    : array [class_t] of boolean;
   sender_header  : array [class_t] of header_t;
+  sender_faulty  : boolean;
+  straddle_clean : array [class_t] of boolean;
   returns_due    : array [class_t] of room_t;
   stalled        : boolean;
 
@@ -233,7 +238,7 @@ end;
 
 procedure drop_join(c : class_t);
 begin
-  if CANCEL = 1 then
+  if CANCEL > 0 then
     cancel(c);
   else
     resolve_waiting(c);
@@ -306,7 +311,10 @@ end;
 -- abort of a stored flit and every dropped last index of a run that
 -- did not begin by an abort. Release 1.1 holds back the credit of a
 -- restarted flit and, for a class bit that differs at sector 1,
--- leaves it to the last index of the run.
+-- leaves it to the last index of the run. Aborts and full-half drops
+-- always cancel a pending first half. From release 1.3 a dropped run
+-- cancels only at the sector that returns its credit, because the
+-- class bit of any other dropped sector may be the flipped one.
 
 procedure frame_close();
 begin
@@ -323,6 +331,7 @@ var in_sequence : boolean;
 var abort       : boolean;
 var deferred    : boolean;
 var restarted   : boolean;
+var credited    : boolean;
 begin
   in_sequence := frame_busy & s.index = frame_pos & s.class = frame_class;
   abort       := frame_busy & !in_sequence;
@@ -389,8 +398,11 @@ begin
   if abort then
     run_aborted := FRAMING = 1 | !deferred | restarted;
   end;
-  drop_join(s.class);
-  if s.index = SECTORS-1 & !run_aborted & !abort then
+  credited := s.index = SECTORS-1 & !run_aborted & !abort;
+  if CANCEL < 2 | credited then
+    drop_join(s.class);
+  end;
+  if credited then
     framing_credit(s.class);
     if FRAMING = 2 then
       run_aborted := true;
@@ -423,6 +435,15 @@ begin
   c := parse.class;
 
   if parse.pass = 1 then
+    if parse.guarded then
+      if !pending_valid[c] then
+        error "straddle of two fault-free flits not joined";
+      end;
+      if pending_header[c] != parse.header | pending_owner[c] != parse.owner then
+        error "straddle of two fault-free flits not joined";
+      end;
+    end;
+
     -- A join is final only at the verdict of its flit, because an
     -- abort of that flit resolves the header invalid (port interface,
     -- sections 5.3 and 9.1).
@@ -499,6 +520,7 @@ ruleset stall : boolean do
       sender_credits[c] := 0;
       sender_open[c]    := false;
       sender_header[c]  := 0;
+      straddle_clean[c] := false;
       returns_due[c]    := DOWNSTREAM;
       pending_valid[c]  := false;
       undefine pending_header[c];
@@ -510,10 +532,11 @@ ruleset stall : boolean do
       egress[c]      := 0;
       outstanding[c] := 0;
     end;
-    sender_busy  := false;
+    sender_busy   := false;
     undefine sender_class;
-    sender_pos   := 0;
-    stalled      := stall;
+    sender_pos    := 0;
+    sender_faulty := false;
+    stalled       := stall;
 
     undefine ingress;
     ingress_valid := false;
@@ -620,12 +643,13 @@ begin
 
   -- short flit
   if event = CUT then
-    broken      := short_flit;
-    owed        := true;
-    owed_class  := sender_class;
-    sender_busy := false;
+    broken        := short_flit;
+    owed          := true;
+    owed_class    := sender_class;
+    sender_busy   := false;
     undefine sender_class;
-    sender_pos  := 0;
+    sender_pos    := 0;
+    sender_faulty := false;
   end;
 
   -- sector from the port controller
@@ -659,15 +683,27 @@ begin
 
     -- fault
     if event > 0 & event < FLIP then
-      s.index    := (sender_pos + event) % SECTORS;
-      broken     := index_fault;
-      owed       := true;
-      owed_class := c;
+      s.index       := (sender_pos + event) % SECTORS;
+      broken        := index_fault;
+      owed          := true;
+      owed_class    := c;
+      sender_faulty := true;
     elsif event = FLIP then
-      s.class    := 1 - c;
-      broken     := class_fault;
-      owed       := true;
-      owed_class := c;
+      s.class       := 1 - c;
+      broken        := class_fault;
+      owed          := true;
+      owed_class    := c;
+      sender_faulty := true;
+    end;
+
+    -- The second half of a header that straddles two fault-free flits
+    -- must find its first half. A class bit flipped in sector 0 is left
+    -- out, because that sector starts a flit of the other class and
+    -- leaves that class's first half unpaired.
+    s.guarded := s.joins & sender_pos = 0 & straddle_clean[c] & (event = 0 | event = CUT);
+    straddle_clean[c] := opens & sender_pos = SECTORS-1 & !sender_faulty;
+    if event = FLIP & sender_pos = 0 then
+      straddle_clean[1-c] := false;
     end;
 
     if sender_pos = 0 then
@@ -675,9 +711,10 @@ begin
       outstanding[c]    := outstanding[c] + 1;
     end;
     if sender_pos = SECTORS-1 then
-      sender_busy := false;
+      sender_busy   := false;
       undefine sender_class;
-      sender_pos  := 0;
+      sender_pos    := 0;
+      sender_faulty := false;
     else
       sender_busy  := true;
       sender_class := c;
@@ -833,6 +870,9 @@ cover "short flit meets the next flit"
 
 cover "class bit credit left to the run"
   CLASS_FAULT = 0 | (broken = class_fault & owed & sender_busy & !ingress_valid & !frame_busy & !run_aborted);
+
+cover "flipped class bit beside a fault-free straddle of the other class"
+  CLASS_FAULT = 0 | (broken = class_fault & owed & pending_valid[1-owed_class] & straddle_clean[1-owed_class]);
 
 cover "flipped class bit finds its half full"
   CLASS_FAULT = 0 | FRAMING = 0 | (frame_busy & frame_full);
