@@ -65,3 +65,36 @@ model: model-tools
 	$(call model_fail,pipeline_framing_release10,hte_pipeline,$(FRAMING_SIZES);$(RELEASE_10),$(FRAMING_ERROR))
 	$(call model_fail,pipeline_framing_release12,hte_pipeline,$(FRAMING_SIZES);$(RELEASE_12),fault-free flits not joined)
 
+#----------------------------------------------------------
+# Framing fault tables
+#----------------------------------------------------------
+
+FAULTS_DIR := build/framing_faults
+PYTHON_EXE ?= python3
+
+.PHONY: framing-faults framing-faults-cases
+
+framing-faults:
+	@mkdir -p $(FAULTS_DIR)
+	$(PYTHON_EXE) eco/framing_faults.py > $(FAULTS_DIR)/framing_faults.txt; status=$$?; \
+	cat $(FAULTS_DIR)/framing_faults.txt; exit $$status
+
+# A case passes only when the script fails (exit 1) with the FAIL line that
+# the case expects.
+framing-faults-cases:
+	@mkdir -p $(FAULTS_DIR)/cases
+	@failed=0; \
+	for case in $(sort $(wildcard tests/cases/framing_faults_*.sh)); do \
+	    log=$(FAULTS_DIR)/cases/$$(basename $$case .sh).log; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    PYTHON_EXE=$(PYTHON_EXE) sh $$case > $$log 2>&1; status=$$?; \
+	    line=$$(grep "^framing_faults FAIL:" $$log | grep -E "$$expect" | head -1); \
+	    if [ $$status -eq 1 ] && [ -n "$$expect" ] && [ -n "$$line" ]; then \
+	        echo "PASS $$case: $$line"; \
+	    elif [ $$status -eq 0 ]; then \
+	        echo "FAIL $$case: the script passed a bad input"; failed=1; \
+	    else \
+	        echo "FAIL $$case: not the expected failure, see $$log"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
