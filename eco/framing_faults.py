@@ -9,7 +9,9 @@ of faults: a wrong index (any of the three other values), a flipped class
 bit, or a flit cut short after 1 to 3 sectors. A well-formed flit follows,
 so that a cut flit is ended, and no half is full. Credits and cancelling
 follow the Lumajang-HTE port interface, sections 9.1 and 9.3, by release
-(1.1 also stands for 1.2, which has its function).
+(1.1 also stands for 1.2, which has its function). Rule run-credit is the
+withdrawn cancelling in which a dropped run cancels only at the sector that
+returns its credit, kept as a bad input for the test cases.
 
 Every flit starts with the second half of a header that the previous flit
 of its class opened in its last slot, and ends with the first half of the
@@ -18,9 +20,10 @@ fault-free flit, and after it each class would go on with a fault-free
 flit. A straddle whose two flits carry no fault must be joined.
 
 The exit status is 1 when a single fault returns wrong credits, when the
-credits of the rule differ from those of release 1.1 in any case, or when a
+credits of the rule differ from those of release 1.1 in any case, when a
 single fault other than a class bit flipped in sector 0 leaves a fault-free
-straddle unjoined.
+straddle unjoined, or when the rule stores a join of two headers in more
+cases than release 1.1 in any row of the tables.
 """
 
 import argparse
@@ -55,7 +58,8 @@ def frame(sectors, rule, classes):
         abort = active and not in_sequence
         start = not in_sequence and index == 0
         drop = not in_sequence and index != 0
-        deferred = rule != "1.0" and abort and next_index == 1 and index == 1 and sector_class != flit_class
+        class_abort = abort and sector_class != flit_class
+        deferred = rule != "1.0" and class_abort and next_index == 1 and index == 1
         run_credit = drop and index == 3 and not run_aborted and not abort
 
         # credits
@@ -73,7 +77,11 @@ def frame(sectors, rule, classes):
             for half in joins:
                 fate[half] = "aborted"
             joins = []
-        if drop and (rule != "1.3" or run_credit):
+        if rule == "run-credit":
+            cancels_own = run_credit
+        else:
+            cancels_own = drop and not (rule == "1.3" and class_abort)
+        if cancels_own:
             cancelled.add(sector_class)
         for cancelled_class in cancelled:
             if pending[cancelled_class] is not None:
@@ -181,7 +189,7 @@ def header_name(header):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rule", choices=["1.0", "1.1", "1.3"], default="1.3")
+    parser.add_argument("--rule", choices=["1.0", "1.1", "1.3", "run-credit"], default="1.3")
     parser.add_argument("--flits", type=int, default=3)
     args = parser.parse_args()
 
@@ -247,7 +255,7 @@ def main():
                 group["damaged rule"] += bool(damaged)
                 group["two headers 1.1"] += reference_two_headers > 0
                 group["two headers rule"] += two_headers > 0
-                if two_headers and len(two_header_lines) < 8:
+                if two_headers and not reference_two_headers and len(two_header_lines) < 8:
                     two_header_lines.append(f"classes {classes}  {label}")
                 if damaged and count == 1:
                     names = ", ".join(header_name(header) for header in damaged)
@@ -287,7 +295,7 @@ def main():
     for line in damage_lines:
         print(line)
     for line in two_header_lines:
-        print(f"stores a join of two headers  {line}")
+        print(f"joins two headers, 1.1 not    {line}")
 
     failures = []
     if any(place == "one fault" for place, _, _ in tally):
@@ -297,6 +305,12 @@ def main():
     if fatal_damage:
         failures.append(f"{len(fatal_damage)} single faults other than a flipped sector 0 class bit leave a "
                         f"fault-free straddle unjoined, first {fatal_damage[0]}")
+    worse = [(title, name, group) for title, names, rows in tables for name in names
+             for group in [rows.get(name, Counter())] if group["two headers rule"] > group["two headers 1.1"]]
+    if worse:
+        title, name, group = worse[0]
+        failures.append(f"rule {args.rule} joins two headers more often than release 1.1 in {len(worse)} of the table rows, "
+                        f"first {title.lower()}, {name}: {group['two headers rule']} against {group['two headers 1.1']}")
     if failures:
         print()
     for failure in failures:
