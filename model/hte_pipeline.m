@@ -33,8 +33,8 @@ const
   -- 1 lets a fault flip a class bit as well as replace an index
   CLASS_FAULT : 0;
   -- drops that cancel a pending first half: 0 none, 1 release 1.2
-  -- (class bit of every dropped sector), 2 release 1.3 (class that a
-  -- dropped run credits)
+  -- (class bit of every dropped sector), 2 release 1.3 (not that of a
+  -- sector that aborts a flit by a class change)
   CANCEL      : 2;
   -- 0 position counted from reset, 1 release 1.0, 2 release 1.1
   FRAMING     : 2;
@@ -311,10 +311,11 @@ end;
 -- abort of a stored flit and every dropped last index of a run that
 -- did not begin by an abort. Release 1.1 holds back the credit of a
 -- restarted flit and, for a class bit that differs at sector 1,
--- leaves it to the last index of the run. Aborts and full-half drops
--- always cancel a pending first half. From release 1.3 a dropped run
--- cancels only at the sector that returns its credit, because the
--- class bit of any other dropped sector may be the flipped one.
+-- leaves it to the last index of the run. An abort cancels the
+-- pending first half of the flit's class, and a dropped sector that of
+-- its own class. From release 1.3 a sector that aborts a flit by a
+-- class change cancels nothing of its own class. With one fault its
+-- class bit is the wrong one, unless the fault is in sector 0.
 
 procedure frame_close();
 begin
@@ -331,10 +332,11 @@ var in_sequence : boolean;
 var abort       : boolean;
 var deferred    : boolean;
 var restarted   : boolean;
-var credited    : boolean;
+var class_abort : boolean;
 begin
   in_sequence := frame_busy & s.index = frame_pos & s.class = frame_class;
   abort       := frame_busy & !in_sequence;
+  class_abort := abort & s.class != frame_class;
 
   -- next sector of the flit
   if in_sequence then
@@ -355,7 +357,7 @@ begin
   deferred  := false;
   restarted := false;
   if abort then
-    deferred := FRAMING = 2 & frame_pos = 1 & s.index = 1 & s.class != frame_class;
+    deferred := FRAMING = 2 & class_abort & frame_pos = 1 & s.index = 1;
     if FRAMING = 2 then
       restarted := frame_restarted;
     end;
@@ -398,11 +400,10 @@ begin
   if abort then
     run_aborted := FRAMING = 1 | !deferred | restarted;
   end;
-  credited := s.index = SECTORS-1 & !run_aborted & !abort;
-  if CANCEL < 2 | credited then
+  if CANCEL < 2 | !class_abort then
     drop_join(s.class);
   end;
-  if credited then
+  if s.index = SECTORS-1 & !run_aborted & !abort then
     framing_credit(s.class);
     if FRAMING = 2 then
       run_aborted := true;
