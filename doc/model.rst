@@ -30,10 +30,30 @@ flit in the next flit of the same class, with any number of flits of the
 other class in between. The response egress is either stalled for ever from
 reset or free for ever, and both cases are explored. In the message model a
 framing fault breaks one flit. The pipeline model frames sectors by the
-release 1.1 rule of the Lumajang-HTE port interface, section 9.1. In each
-run one sector can carry a wrong index or, at four sectors per flit, the
-other class bit. In a run without a fault the controller can instead cut
-one flit short and go on with whole flits.
+release 1.1 rule of the Lumajang-HTE port interface, section 9.1, and
+cancels pending first halves by the release 1.3 rule of section 9.3. In
+each run one sector can carry a wrong index or, at four sectors per flit,
+the other class bit. In a run without a fault the controller can instead
+cut one flit short and go on with whole flits.
+
+The constant ``CANCEL`` of the pipeline model selects which dropped
+sectors cancel a pending first half. Its values are given in the table
+below. In every value but 0 an abort cancels the pending first half of the
+aborted flit's class, and a flit dropped because its half is full cancels
+that of its own class.
+
+======  ===================================================  ==========================
+CANCEL  Dropped sector (index 1 to 3, not in sequence)       Runs
+======  ===================================================  ==========================
+0       cancels nothing and only releases the flits          pipeline_no_cancel
+        waiting on a join of its class
+1       cancels the pending first half of its class bit      release 1.0 and 1.2
+        (releases 1.0 to 1.2)                                variants
+2       as 1, except that a sector that aborts a flit        all other runs
+        because its class bit differs from the flit's
+        class cancels nothing of its own class (release
+        1.3)
+======  ===================================================  ==========================
 
 2 Sizes
 =======
@@ -127,6 +147,10 @@ liveness properties, from every reachable state.
      - error
      - yes
      - yes
+   * - The second half of a header whose two flits carry no fault finds its own first half, after any single fault except a class bit flipped in sector 0
+     - error
+     - no
+     - yes
    * - Only the newest flit of a class waits for its join
      - invariant
      - yes
@@ -152,21 +176,23 @@ Each model also states cover properties for the cases that must be reached,
 for example a second pass with a table access waiting, first halves
 pending in both classes, a flit waiting for the verdict of the next flit,
 a full stalled response half beside request traffic, a restarted flit, a
-short flit meeting the next flit, a class bit credit left to its run, and
-a flipped class bit that finds its half full. A cover that is never
+short flit meeting the next flit, a class bit credit left to its run, a
+flipped class bit beside a fault-free straddle of the other class, and a
+flipped class bit that finds its half full. A cover that is never
 reached fails the run, except where the run leaves its case out.
 
 4 Results
 =========
 
-Each run used 4 threads, and the results are given in the table below.
+The results of ``make model`` on commit 78ac88b, with 4 threads, are given
+in the table below.
 
 ================  ==============  ===========  ============  =========  =======
 Run               Model           States       Rules fired   Run time   Result
 ================  ==============  ===========  ============  =========  =======
-messages          hte_messages    1,292,840    5,352,324     29 s       pass
-pipeline          hte_pipeline    3,730,132    19,044,624    185 s      pass
-pipeline_framing  hte_pipeline    1,804,478    11,150,215    134 s      pass
+messages          hte_messages    1,292,840    5,352,324     28 s       pass
+pipeline          hte_pipeline    3,730,132    19,044,624    186 s      pass
+pipeline_framing  hte_pipeline    1,815,358    11,192,583    135 s      pass
 ================  ==============  ===========  ============  =========  =======
 
 ``make model`` also builds each variant below, in which one rule is
@@ -179,16 +205,18 @@ Variant                      Broken rule                     Error
 messages_no_cancel           a broken flit leaves the        halves of two different
                              pending first half in place     headers joined
 messages_one_flit            one flit per class half         deadlock
-pipeline_index_framing       release 1.0 credits, at two     framing credit for no broken
-                             sectors                         flit
+pipeline_index_framing       release 1.0 credits and         framing credit for no broken
+                             cancelling, at two sectors      flit
 pipeline_counted_framing     sector position counted from    framing out of step after the
                              reset (section 5.1)             last sector of a flit
 pipeline_gap_refill          ingress register refills while  table access misses its lane
                              the parse stage holds           cycle bound
 pipeline_no_cancel           a dropped flit leaves the       halves of two different
                              pending first half in place     headers joined
-pipeline_framing_release10   release 1.0 credits, at four    framing credit of the wrong
-                             sectors                         class
+pipeline_framing_release10   release 1.0 credits and         framing credit of the wrong
+                             cancelling, at four sectors     class
+pipeline_framing_release12   release 1.2 cancelling, at      straddle of two fault-free
+                             four sectors                    flits not joined
 ===========================  ==============================  ==============================
 
 Each counterexample is written as a testbench input sequence in
@@ -214,6 +242,7 @@ model_index_skip.txt            index rule at four sectors, reached in
                                 pipeline_framing
 model_access_gap.txt            pipeline_gap_refill
 model_join_after_drop.txt       messages_no_cancel and pipeline_no_cancel
+model_class_flip_straddle.txt   pipeline_framing_release12
 ==============================  ==============================================
 
 5 Findings
@@ -304,7 +333,85 @@ class is dropped or aborted is necessary. Without it the second half that
 follows a dropped flit is joined with the first half of another header
 (model_join_after_drop). With it no join of two headers is reachable, and a
 stalled response class with a pending first half never holds back
-requests.
+requests. This still holds for every single fault under the release 1.3
+rule (section 5.7).
+
+5.7 Flipped class bit beside a straddled header
+-----------------------------------------------
+
+A header whose first half ends a flit and whose second half opens the next
+flit of its class straddles any flits of the other class sent in between.
+With the cancelling of release 1.2, a class bit flipped in sector 1, 2 or 3
+of such a flit aborts it and cancels the pending first half of the class
+that was not sent. The straddled header then leaves flagged invalid,
+although neither of its own flits carries a fault (model_class_flip_straddle).
+In release 1.3 the sector that aborts a flit by a class change cancels
+nothing of its own class. The abort still cancels the pending first half
+of the aborted flit's class, and the remaining sectors of the flit, which
+carry the class that was sent, cancel theirs as before. The run
+pipeline_framing checks that the straddled header is joined, and
+pipeline_framing_release12 stops on that check. A class bit flipped in
+sector 0 is left out, because that sector starts a flit of the other class
+and takes or orphans the pending first half at once (section 5.2).
+
+eco/framing_faults.py checks the same for one and two faults. It frames
+every stream of three flits of either class, followed by a fault-free
+flit, with every fault or pair of faults in one flit or in neighbouring
+flits, under the rule given and under release 1.1, which release 1.2
+keeps. Every flit opens a header in its last slot and closes the previous
+header of its class in slot 0. The credits of release 1.3 are equal to
+those of release 1.1 in every case. A case is counted as changed when any
+half ends otherwise than under release 1.1, as unjoined when a header
+between two fault-free flits is not joined, and as a two-header join when
+a flit is stored with a header joined from halves of two headers, which
+is then routed without a flag. The single faults of ``make
+framing-faults`` on commit 76625c8 are given in the table below.
+
+==============  =====  =======  ========  ========  ==========  ==========
+Single fault    Cases  Changed  Unjoined  Unjoined  Two-header  Two-header
+                                1.1       1.3       joins 1.1   joins 1.3
+==============  =====  =======  ========  ========  ==========  ==========
+Sector 0 index  72     0        0         0         0           0
+Sector 0 class  24     0        24        24        0           0
+Sector 1 index  72     0        0         0         0           0
+Sector 1 class  24     24       24        0         0           0
+Sector 2 index  72     0        0         0         0           0
+Sector 2 class  24     24       24        0         0           0
+Sector 3 index  72     0        0         0         0           0
+Sector 3 class  24     24       24        0         0           0
+Cut short       72     0        0         0         0           0
+==============  =====  =======  ========  ========  ==========  ==========
+
+The two faults of the same run are given in the table below, grouped by
+the credits that release 1.1 returns.
+
+==================================  =====  =======  ========  ========  ==========  ==========
+Two faults                          Cases  Changed  Unjoined  Unjoined  Two-header  Two-header
+                                                    1.1       1.3       joins 1.1   joins 1.3
+==================================  =====  =======  ========  ========  ==========  ==========
+Store a flit made of two flits      8      0        0         0         0           0
+Neighbouring flits, 1 credit lost   1528   144      192       48        0           0
+One flit, 1 credit extra            312    24       24        0         0           0
+One flit, 1 credit lost             432    120      192       96        0           18
+One flit, 1 lost and 1 extra        240    0        240       240       18          18
+Exact credits                       6712   1416     1880      872       0           0
+==================================  =====  =======  ========  ========  ==========  ==========
+
+Release 1.3 joins two headers in 18 cases in which release 1.1 does not.
+In each of them the class bit of sector 0 is flipped and the same flit is
+cut short after sector 1, and the next flit of the class that was sent
+follows. For example, with three request flits F0 to F2, a request first
+half is pending from the flit before F0. Sector 0 of F0 starts a response
+flit, and sector 1 aborts it by a class change, so under release 1.3 it
+leaves the request first half pending. No later sector of F0 arrives to
+cancel it, and slot 0 of F1 joins it with the second half of the header
+that F0 would have opened. F1 carries no fault, so it is stored without a
+flag. Release 1.1 cancels that first half at sector 1 of F0, and the
+second half in F1 is malformed. The credit of F0 is lost under both
+rules. The 18 joins that both rules make come from the same flipped
+sector 0 with the flit cut after it, where the next sector 0 starts a
+flit and cancels only the class of the flit that it aborts. ``make
+framing-faults`` fails on this row, and the case is open.
 
 6 Modelling choices
 ===================
@@ -340,7 +447,8 @@ the AXI4-Lite path and the clock crossing. A flit dropped because its
 half is full is an error in both models because the port controller
 always holds a credit, except after a flipped class bit. The framing run
 leaves out second passes and table accesses, and no run allows two
-faults, or a fault and a short flit. The ordering of a table write
+faults, or a fault and a short flit, so the two-fault cases of section 5.7
+are checked by eco/framing_faults.py only. The ordering of a table write
 against lookups is enforced by construction, since the model has one
 table per lane cycle.
 The model checks that a lane cycle for the access always comes, which is
@@ -357,3 +465,27 @@ hte_pipeline.m before it is compiled. The variants of section 4 follow
 the runs. The target fails if a model reports an error, runs past the limit or
 cannot be built, or if a variant does not stop on its error. The outputs
 are in build/model/. The target is not part of CI.
+
+``make framing-faults`` runs eco/framing_faults.py with the release 1.3
+rule and writes its tables to build/framing_faults/. It fails when a single
+fault returns wrong credits, when the credits differ from those of release
+1.1, when a single fault other than a class bit flipped in sector 0 leaves
+a fault-free straddle unjoined, or when the rule stores two-header joins in
+more cases than release 1.1 in any row of the tables. ``make
+framing-faults-cases`` runs the cases in the table below, each of which
+must make the script exit with status 1 and print its expected failure.
+
+==============================  =====================  ==============================
+Case                            Rule given             Expected failure
+==============================  =====================  ==============================
+framing_faults_rule10.sh        release 1.0            credits differ from release
+                                                       1.1
+framing_faults_rule11.sh        release 1.1            single faults in sectors 1 to
+                                                       3 leave a fault-free straddle
+                                                       unjoined
+framing_faults_run_credit.sh    run-credit, in which   more two-header joins than
+                                a dropped run cancels  release 1.1
+                                only at the index 3
+                                sector that returns
+                                its credit
+==============================  =====================  ==============================
