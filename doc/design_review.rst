@@ -15,7 +15,10 @@ framing rule and its ECO plan, made before the rule's RTL was synthesized
 into the layout, and DR-17 is closed by release 1.1. DR-30 to DR-38 come
 from the review of the release 1.2 spare plan, made on its first placed
 database before the stage was routed, and DR-39 from the first round of
-its mapping study.
+its mapping study. DR-40 comes from the fault enumeration of the first
+release 1.3 rule, and DR-41 to DR-44 from the review of the final release
+1.3 rule and its fix plan, made before the stage was routed. DR-26 is
+closed by release 1.3 for a class bit fault in sectors 1 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +252,8 @@ its mapping study.
        interface, section 9.1, now states the effect, and it is listed
        as open.
      - Review case review_class_flip_pending (fails on the 1.1 bench with
-       a directed run that is not part of the bench)
+       a directed run that is not part of the bench). Closed for sectors
+       1 to 3 by release 1.3 (DR-26, closed, below)
    * - DR-27
      - A class bit flipped in sector 0 into a full half: the port
        interface counted four sectors in DROP_FULL and four in
@@ -359,6 +363,82 @@ its mapping study.
        since each route step extracts and times again. The scripts of
        release 1.1 stay frozen.
      - Route step of each stage (extracted timing), sign-off
+   * - DR-40
+     - A rule that cancels only the class that a dropped run credits, at
+       its credited index 3 sector, leaves a first half pending across a
+       dropped run that returns no credit. With two faults in one flit
+       (sectors 0 and 3 read as index 1), the next flit's second half
+       joins a first half of another header, and the header passes every
+       check. The fault enumeration counts 732 such two-fault cases,
+       against 18 for release 1.1.
+     - high
+     - Rule dropped before synthesis. Release 1.3 keeps the cancelling of
+       every dropped sector and exempts only the sector that aborts a flit
+       by a class change (port interface, section 9.3).
+     - eco/framing_faults.py (--rule run-credit fails its regression
+       guard, case framing_faults_run_credit)
+   * - DR-41
+     - Sector 0 of a request flit carries the response bit, and the flit
+       is cut after sector 1. Sector 1 aborts the response flit by a class
+       change and, under the 1.3 rule, cancels nothing of the request
+       class. No later sector of the flit comes, so the first half of the
+       request header before it stays pending, and the next request flit's
+       second half joins it. The header leaves valid, unflagged and with
+       the other header's route. Release 1.2 flags both halves. It takes a
+       class bit fault and a flit cut short, and the fault enumeration
+       finds 18 such two-fault cases.
+     - high
+     - None in release 1.3. A class abort at sector 1 cannot show which
+       of its two sectors is wrong. Cancelling its class when its run ends
+       without an index 3 sector mends the case without a new register
+       (the framing state then holds an uncredited run of a sector 1
+       abort), but it changes the pending half that a starting flit sees,
+       so it reaches the join, lookup and malformed registers of the
+       parser and not only the four that this fix corrects. Listed as
+       open, and the port interface, section 9.3, states the case.
+     - Review case review13/sector0_flip_cut_misroutes (fails on 1.3,
+       passes on 1.2); eco/framing_faults.py regression guard (fails on
+       1.3)
+   * - DR-42
+     - Request and response flits each end with a first half, and the
+       next request flit opens with its second half with its sector 0
+       class bit flipped. Its slot 0 joins the pending response half
+       before sector 1 shows the framing error, so a header of two halves
+       is looked up, and the abort then resolves it invalid. MALFORMED
+       rises by 1, not by the 2 that the fix plan gave for a sector 0
+       that holds no second half. Releases 1.2 and 1.3 behave the same.
+     - medium
+     - The port interface, section 9.1, gives both outcomes of a sector 0
+       class fault, and no header leaves rewritten from two headers after
+       a single fault (section 9.3). The behaviour is unchanged.
+     - Review case review13/sector0_flip_joins_headers
+   * - DR-43
+     - In the case of DR-42, with the joined header failing its
+       permission check, CHECK_FAILS counts a header that was never sent,
+       although its result is discarded. Releases 1.2 and 1.3 behave the
+       same.
+     - medium
+     - None. Listed as open, and the port interface, section 9.1, states
+       it.
+     - Review case review13/sector0_flip_check_fails
+   * - DR-44
+     - The 1.3 copy was simulated with release 1.1's bench, whose model
+       still cancels by the 1.2 rule, and no run of it sends a class bit
+       fault beside a pending half of the other class. A directed run of
+       the DR-26 stream fails the model on 1.3 and passes on 1.2.
+     - low
+     - The release 1.3 bench (eco/eco3_tb.patch) models the 1.3 rule and
+       runs the DR-26 stream for sectors 0 to 3 in both classes.
+     - make eco3-sim, make eco3-sim-old
+   * - DR-26 (closed for sectors 1 to 3)
+     - See DR-26 above.
+     - high
+     - Release 1.3 exempts the sector that aborts a flit by a class
+       change from the cancelling (port interface, section 9.3), so a
+       class bit fault in sector 1, 2 or 3 leaves a pending first half of
+       the other class in place. Sector 0 keeps its listed outcome.
+     - Bench cases of release 1.3 (make eco3-sim), which fail on 1.2's RTL
+       (make eco3-sim-old); Murphi variant pipeline_framing_release12
    * - DR-17 (closed)
      - See DR-17 above.
      - medium

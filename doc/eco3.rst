@@ -102,3 +102,67 @@ A class abort with index 0 starts a new flit and is no framing drop, so
 only a class abort with index 1, 2 or 3 changes. The change reaches four
 registers of the parser: the two pending valid bits and the two bits of
 the pipelined forced resolve. No port, counter or credit register changes.
+
+5 Correction at the changed pins
+================================
+
+Copying the changed cones of the reference netlist, as release 1.1 did
+(eco/eco1_cones.py), takes 21 gates of the reference netlist of the
+first rule, which map onto 48 spare gates and 6 spare buffers over eight
+groups. Their paths are long chains of X1 spares up to 45 um from their
+registers, and the fit timed at -192 ps of setup at SS (run R18, trial
+T1). The stage therefore writes the fix as a correction of each changed
+register's old data net, which the layout already times with room to
+spare (eco/eco3_patch.py).
+
+Where the old rule cancels the class of a sector and the new one does not,
+the sector is a framing drop that aborts a flit by a class change. With
+drop for that condition and class[c] for the sector's class::
+
+    pending_valid[c] D       = old D | (pending_valid[c] & ~reset & class[c] & drop)
+    parse_resolve_force[c] D = old D & ~(class[c] & drop & ~stall)
+
+The forced resolve register holds its value while the parser stalls on a
+two-pass sector, so its correction is masked by the stall. A probe copy of
+the 1.3 RTL names drop, class, stall and reset (eco/eco3_probe.patch), and
+is synthesized only to find them. Each is matched by value to a net of the
+layout's own netlist on 8,192 random patterns of every register, macro
+output and input port, and a probe net that the layout lacks is copied as
+a small cone. The four corrected pins are then simulated against the
+reference netlist of 1.3 and must agree on every pattern. The equivalence
+check of sign-off proves the result.
+
+The table below gives the two attempts that mapped and timed (run R18).
+The setup and hold figures are those of the worst path through the
+spares, at SS and FF, with the new nets estimated from placement.
+
+=====  =======================  =====  ======  =======  =========  ========
+Trial  Method and rule          Gates  Spares  Groups   Setup, ps  Hold, ps
+=====  =======================  =====  ======  =======  =========  ========
+T1     cone copy, first rule    21     54      8        -192.1     46.3
+T2     correction, first rule   17     32      5        +71.8      48.7
+T3     correction, final rule   13     20      4        +64.0      38.7
+=====  =======================  =====  ======  =======  =========  ========
+
+T1 matched its held nets by name against 1.1's reference netlist, whose
+internal names differ from the layout's, so its figure only shows the
+depth of the copied cones. The correction matches by value on the
+layout's own netlist.
+
+6 Mapping and connections
+=========================
+
+The correction is mapped onto the spare types by the mapping study's
+steps (eco/eco3_map.py, which reuses eco/eco2_study.py): Yosys and ABC map
+the gates onto the kit, a SAT miter proves the mapped cone equal to the
+correction, the cones are placed register by register, least slack first,
+each whole in the nearest group with room, and spare buffers are put on
+old nets of low slack and beside far drivers. Only free spares are
+offered. The connection list is timed before it is applied, with the new
+and changed nets estimated from placement and merged into release 1.2's
+SPEF, so the new wires are timed (DR-39).
+
+The stage then moves pins only (eco/eco3_connect.tcl). A spare input
+leaves its tie net and joins a signal net, a spare output drives a new
+net, and the data pin of each corrected register leaves its old net for
+the correction's output. No cell is added, removed, moved or resized.

@@ -726,10 +726,13 @@ No stored sector is ever overwritten. A flit made of sectors of two flits
 leaves with its CRC error flags (section 4.4). From release 1.3, a class
 bit that is wrong in sector 1, 2 or 3 no longer cancels a pending first
 half of the class that was not sent (section 9.3). A class bit that is
-wrong in sector 0 starts a flit of the other class at once, so the
-pending first half of that class resolves as an orphan at that sector
-0 (section 5.4): its header leaves flagged invalid, and MALFORMED counts
-it and the second half that follows. Every case raises
+wrong in sector 0 starts a flit of the other class at once, and slot 0 of
+that sector resolves a pending first half of that class: a second half
+there joins it, and the abort at sector 1 then resolves the joined header
+invalid, or else the first half becomes an orphan (section 5.4). Either
+way that header leaves flagged invalid and MALFORMED counts what is left
+unpaired. A joined header whose check fails is still counted in
+CHECK_FAILS, although its result is discarded. Every case raises
 DROP_FRAMING. An extra credit lets the port controller hold more than eight
 credits of a class while the port is idle, and a flit sent on it into a
 full half is dropped and counted in DROP_FULL. A lost credit leaves the
@@ -758,8 +761,16 @@ class bit differs from that of the flit. It cancels nothing of its own
 class, while the flit that it aborts still cancels the flit's class. The
 cancelled first half is flagged invalid and its flit becomes complete. A
 second half that arrives after the cancellation is malformed (section
-5.4), so halves of two different headers are never joined while at most
-one index or class bit of the stream is wrong.
+5.4). After one fault in the stream (a wrong index, a flipped class bit
+or a flit cut short), no header leaves with halves of two headers.
+
+Two faults in one flit can still join two headers. If sector 0 of a flit
+carries the other class bit and the flit is cut after sector 1, sector 1
+aborts by a class change and cancels nothing, and no later sector of the
+flit comes to cancel its class. The first half pending before the flit
+then joins the second half that the next flit of that class brings, and
+that header leaves with the other header's route and no flag. Release 1.2
+flags both halves in this case.
 
 A class bit that differs from the flit's is either the fault or the first
 sign of a flit of the other class. In the first case it names the class
