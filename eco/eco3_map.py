@@ -256,6 +256,22 @@ def report(args, change, layout, cones, gates, choice, added, timing):
     return lines, problems
 
 
+def read_avoid(path):
+    avoided = set()
+    if not path:
+        return avoided
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            name, _, reason = line.partition(" ")
+            if not reason.strip():
+                raise study.StudyError(f"{path} line {number}: {name} has no reason")
+            avoided.add(name)
+    return avoided
+
+
 def main():
     parser = argparse.ArgumentParser(description="maps a fix onto the free spares of a layout")
     parser.add_argument("edits", help="edit list of the fix (eco/eco1_cones.py)")
@@ -269,6 +285,7 @@ def main():
     parser.add_argument("--low-slack", type=float, default=150.0)
     parser.add_argument("--isolate", type=float, default=5.0)
     parser.add_argument("--hold-goal", type=float, default=10.0)
+    parser.add_argument("--avoid", help="file of spares not to use, one a line with its reason")
     args = parser.parse_args()
     args.project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     args.edits, args.odb, args.spef = (os.path.abspath(p) for p in (args.edits, args.odb, args.spef))
@@ -283,6 +300,11 @@ def main():
 
     change = map_change(args.edits, work, args.mapping)
     layout = read_layout(args, work, change)
+    avoided = read_avoid(args.avoid)
+    unknown = sorted(avoided - {s["name"] for s in layout["spares"]})
+    if unknown:
+        raise study.StudyError(f"the avoid list names {unknown[0]}, which is no spare of the layout")
+    layout["spares"] = [s for s in layout["spares"] if s["name"] not in avoided and not s["used"]]
     groups = study.spare_groups(layout["spares"])
     if not groups:
         raise study.StudyError("the layout holds no spare cells")

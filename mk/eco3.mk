@@ -72,7 +72,7 @@ endef
 ECO3_PROBE_RTL     = $(addprefix $(ECO3_PROBE)/src/,$(sort $(wildcard rtl/*.v)))
 ECO3_PATCH_INPUTS := eco/eco3_patch.py eco/eco1_cones.py $(ECO3_SYNTH)/1_synth.v $(ECO3_PROBE)/1_synth.v \
                      $(ECO3_START)/6_final.v
-ECO3_MAP_INPUTS   := eco/eco3_map.py eco/eco2_study.py eco/eco2_study.tcl $(ECO1_COMMON) $(ECO3_FLOW)/patch.tcl \
+ECO3_MAP_INPUTS   := eco/eco3_map.py eco/eco3_avoid.txt eco/eco2_study.py eco/eco2_study.tcl $(ECO1_COMMON) $(ECO3_FLOW)/patch.tcl \
                      $(ECO3_START)/6_final.odb $(ECO3_START)/6_final.spef
 ECO3_CONNECT_INPUTS := eco/eco3_connect.tcl $(ECO1_COMMON) $(ECO3_FLOW)/connect.tcl $(ECO3_START)/6_final.odb
 
@@ -104,7 +104,7 @@ $(ECO3_FLOW)/patch.tcl: $(ECO3_FLOW)/patch.digest
 
 $(ECO3_FLOW)/connect.tcl: $(ECO3_FLOW)/map.digest
 	@TECH_LEF=$(BACKEND_LEF) $(PYTHON_EXE) eco/eco3_map.py $(ECO3_FLOW)/patch.tcl $(ECO3_START)/6_final.odb \
-	    $(ECO3_START)/6_final.spef $@ --work $(ECO3_DIR)/map --threads $(THREADS) > $(ECO3_FLOW)/map.log 2>&1 \
+	    $(ECO3_START)/6_final.spef $@ --work $(ECO3_DIR)/map --threads $(THREADS) --avoid eco/eco3_avoid.txt > $(ECO3_FLOW)/map.log 2>&1 \
 	    || { tail -30 $(ECO3_FLOW)/map.log; rm -f $@; exit 1; }
 	@tail -8 $(ECO3_FLOW)/map.log
 
