@@ -37,7 +37,9 @@ os.makedirs(work_dir, exist_ok=True)
 if mode not in ("branch", "whole"):
     give_up(f"ECO3_MODE is {mode}, not branch or whole")
 
-forced_whole = os.environ.get("ECO3_WHOLE", "").split()
+# A retry names the anchors that failed, as NET|PIN, and counts sessions.
+avoided = set(os.environ.get("ECO3_AVOID", "").split())
+session = int(os.environ.get("ECO3_SESSION", "1"))
 first_start = float(os.environ.get("ECO3_STARTED", started))
 
 listed = []
@@ -402,9 +404,7 @@ for name in listed:
     terms = net_terms(net)
     plan = {"mode": "whole", "elements": elements, "kept": [], "new": [], "lost": [], "anchors": {}}
     plans[name] = plan
-    if mode == "whole" or not elements or name in forced_whole:
-        if name in forced_whole:
-            plan["reason"] = "its branch met the kept wiring in the previous session"
+    if mode == "whole" or not elements:
         continue
 
     terms_shapes = [pin_shapes(term) for term in terms]
@@ -448,7 +448,7 @@ for name in listed:
     anchors = []
     for index in kept_terms:
         term = terms[index]
-        if not isinstance(term, odb.dbITerm):
+        if not isinstance(term, odb.dbITerm) or f"{name}|{term_name(term)}" in avoided:
             continue
         free = 0
         for pin in terms_shapes[index]:
@@ -478,7 +478,10 @@ for name in listed:
             break
         plan["anchors"].setdefault(term_name(best[1]), [best[1]]).append(term)
     if len(plan["new"]) > sum(len(group) - 1 for group in plan["anchors"].values()):
-        plan.update(mode="whole", reason="no old pin with room for a branch", anchors={}, kept=[])
+        reason = "no old pin with room for a branch"
+        if any(item.startswith(name + "|") for item in avoided):
+            reason += ", after the branches of earlier sessions met the kept wiring"
+        plan.update(mode="whole", reason=reason, anchors={}, kept=[])
 mark("plan")
 
 #----------------------------------------------------------
@@ -511,6 +514,7 @@ for net in block.getNets():
     held.append(net)
 
 branch_nets = {}
+branch_anchors = {}
 for name, plan in plans.items():
     net = block.findNet(name)
     if net.getWire() is not None:
@@ -528,6 +532,7 @@ for name, plan in plans.items():
             term.disconnect()
             term.connect(branch)
         branch_nets[branch.getName()] = name
+        branch_anchors[branch.getName()] = anchor_name
 mark("hold")
 
 #----------------------------------------------------------
@@ -536,7 +541,7 @@ mark("hold")
 
 routed = [name for name, plan in plans.items() if plan["mode"] == "whole" and len(net_terms(block.findNet(name))) > 1]
 routed += sorted(branch_nets)
-drc_report = os.path.join(work_dir, "route_drc.rpt")
+drc_report = os.path.join(work_dir, f"route_drc_{session}.rpt")
 if os.path.exists(drc_report):
     os.remove(drc_report)
 layers = f"{bottom_layer}-{top_layer}"
@@ -589,14 +594,18 @@ if os.path.exists(drc_report):
     sources = re.findall(r"net:(\S+)", text)
     markers = re.findall(r"violation type: (\S+)\s+srcs: ([^\n]*)\s+bbox = (\([^)]*\)) - \([^)]*\) on Layer (\S+)", text)
 
-# A branch that could not keep clear of its own net's wiring is given up,
-# and a new session routes that net whole.
-retry = sorted({branch_nets[source] for source in sources if source in branch_nets})
-if retry:
-    print(f"eco3_route: {' '.join(retry)} routed whole in a new session", flush=True)
-    os.environ["ECO3_WHOLE"] = " ".join(forced_whole + retry)
+# A branch that could not keep clear of its own net's wiring gives up its
+# anchor, and a new session hangs the pins on the next old pin, or routes
+# the net whole where none is left. The same session cannot route again.
+sessions_allowed = 4
+retry = sorted({f"{branch_nets[source]}|{branch_anchors[source]}" for source in sources if source in branch_nets})
+if retry and session < sessions_allowed:
+    for kind, names, point, layer in markers:
+        print(f"eco3_route: session {session} marker {kind} on {layer} at {point}: {names}", flush=True)
+    print(f"eco3_route: session {session + 1} avoids the anchors {' '.join(retry)}", flush=True)
+    os.environ["ECO3_AVOID"] = " ".join(sorted(avoided | set(retry)))
+    os.environ["ECO3_SESSION"] = str(session + 1)
     os.environ["ECO3_STARTED"] = str(first_start)
-    sys.stdout.flush()
     os.execvp("openroad", ["openroad", "-python", "-no_init", "-no_splash", "-exit", sys.argv[0]])
 
 # The held nets go back to plain wiring so that the DEF of the session
@@ -803,7 +812,7 @@ steps = []
 for step, moment in marks:
     steps.append(f"{step} {moment - previous:.1f}")
     previous = moment
-sessions = f", {time.time() - first_start:.1f} s over every session" if forced_whole else ""
+sessions = f", {time.time() - first_start:.1f} s over {session} sessions" if session > 1 else ""
 lines.append(f"route   runtime {time.time() - started:.1f} s ({', '.join(steps)}){sessions}")
 with open(out_base + "_summary.rpt", "w") as stream:
     stream.write("\n".join(lines) + "\n")

@@ -14,6 +14,8 @@ parser.add_argument("--before", required=True, help="DEF of the route's input")
 parser.add_argument("--after", required=True, help="DEF of the route's output")
 parser.add_argument("--nets", required=True, help="the changed nets, one a line")
 parser.add_argument("--layers", default="M2-M3", help="routing layers of the new wiring")
+parser.add_argument("--start", action="store_true",
+                    help="--before is the released layout, ahead of the connection edits")
 args = parser.parse_args()
 
 
@@ -127,7 +129,9 @@ with open(args.nets) as stream:
 if not listed:
     give_up(f"{args.nets} lists no net")
 for name in sorted(listed):
-    if name not in nets_before:
+    if name not in nets_after:
+        give_up(f"{name} of {args.nets} is not a net of {args.after}")
+    if name not in nets_before and not args.start:
         give_up(f"{name} of {args.nets} is not a net of {args.before}")
 
 bounds = re.fullmatch(r"M(\d)-M(\d)", args.layers)
@@ -139,9 +143,14 @@ allowed = {f"M{level}" for level in range(int(bounds.group(1)), int(bounds.group
 # held
 #----------------------------------------------------------
 
-if order_before != order_after:
-    fail(f"the nets differ: {len(order_before)} before, {len(order_after)} after, "
-         f"first difference at {next((a, b) for a, b in zip(order_before + [None], order_after + [None]) if a != b)}")
+# Against the released layout the listed nets may be new and may have
+# other pins, so they are left out of the order and the net count.
+held_before = [name for name in order_before if name not in listed]
+held_after = [name for name in order_after if name not in listed]
+if held_before != held_after:
+    first = next((a, b) for a, b in zip(held_before + [None], held_after + [None]) if a != b)
+    fail(f"the nets outside the list differ: {len(held_before)} before, {len(held_after)} after, "
+         f"first difference at {first}")
 
 # The router may add a via of its own to the VIAS section, and nothing
 # else outside the nets may change.
@@ -150,6 +159,9 @@ frame_after_kept = [line for line in frame_after
                     if not (line.strip().startswith("- ") and line.split()[1] in added_vias)
                     and not line.startswith("VIAS ")]
 frame_before_kept = [line for line in frame_before if not line.startswith("VIAS ")]
+if args.start:
+    frame_before_kept = [line for line in frame_before_kept if not line.startswith("NETS ")]
+    frame_after_kept = [line for line in frame_after_kept if not line.startswith("NETS ")]
 if frame_before_kept != frame_after_kept:
     for number, (before, after) in enumerate(zip(frame_before_kept + [""], frame_after_kept + [""])):
         if before != after:
@@ -157,13 +169,13 @@ if frame_before_kept != frame_after_kept:
 
 held = 0
 rules = 0
-for name in order_before:
-    before = nets_before[name]
+for name in order_after:
+    before = nets_before.get(name, "")
     after = nets_after[name]
     if "+ NONDEFAULTRULE" in after:
         rules += 1
     if name in listed:
-        if split_net(before)[0] != split_net(after)[0]:
+        if not args.start and split_net(before)[0] != split_net(after)[0]:
             fail(f"listed net {name} changed its connections or attributes")
         continue
     if before != after:
@@ -196,7 +208,7 @@ removed = set()
 rewired = 0
 counts = {"kept": 0, "added": 0, "removed": 0}
 for name in sorted(listed):
-    paths_before = split_net(nets_before[name])[1]
+    paths_before = split_net(nets_before[name])[1] if name in nets_before else []
     paths_after = split_net(nets_after[name])[1]
     remaining = list(paths_before)
     new_paths = []
