@@ -359,12 +359,19 @@ def net_terms(net):
 
 
 bin_size = 2000
-instance_bins = {}
-for inst in block.getInsts():
-    box = inst.getBBox()
-    for bin_x in range(box.xMin() // bin_size, box.xMax() // bin_size + 1):
-        for bin_y in range(box.yMin() // bin_size, box.yMax() // bin_size + 1):
-            instance_bins.setdefault((bin_x, bin_y), []).append(inst)
+
+
+def bin_instances():
+    bins = {}
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        for bin_x in range(box.xMin() // bin_size, box.xMax() // bin_size + 1):
+            for bin_y in range(box.yMin() // bin_size, box.yMax() // bin_size + 1):
+                bins.setdefault((bin_x, bin_y), []).append(inst)
+    return bins
+
+
+instance_bins = bin_instances()
 
 
 def terms_under(shape):
@@ -483,6 +490,32 @@ for name in listed:
             reason += ", after the branches of earlier sessions met the kept wiring"
         plan.update(mode="whole", reason=reason, anchors={}, kept=[])
 mark("plan")
+
+# Cells far from every changed net leave the scratch session, so that pin
+# access is worked out for a few hundred cells and not the whole block.
+# Every held wire and every macro, whose obstructions reach M4, stays.
+window_margin = 10 * block.getDbUnitsPerMicron()
+windows = []
+for name, plan in plans.items():
+    rule = in_nets[name]["rule"]
+    shapes = [shape for term in net_terms(block.findNet(name)) for shape in pin_shapes(term)]
+    shapes += [shape for element in plan["elements"] for shape in geometry.shapes(element, rule)]
+    if shapes:
+        windows.append((min(shape[1] for shape in shapes) - window_margin,
+                        min(shape[2] for shape in shapes) - window_margin,
+                        max(shape[3] for shape in shapes) + window_margin,
+                        max(shape[4] for shape in shapes) + window_margin))
+removed_cells = 0
+for inst in list(block.getInsts()):
+    box = inst.getBBox()
+    if inst.getMaster().isBlock():
+        continue
+    if not any(box.xMin() <= x2 and x1 <= box.xMax() and box.yMin() <= y2 and y1 <= box.yMax()
+               for x1, y1, x2, y2 in windows):
+        odb.dbInst_destroy(inst)
+        removed_cells += 1
+instance_bins = bin_instances()
+mark("window")
 
 #----------------------------------------------------------
 # scratch session
@@ -785,7 +818,8 @@ kept = sorted(name for name, plan in plans.items() if plan["mode"] == "branch")
 lines = [
     f"route   {len(plans)} nets listed: {len(whole)} routed whole, {len(kept)} kept with "
     f"{len(branch_nets)} branches, {len(held)} other nets held as special wiring",
-    f"route   layers {layers}, {threads} threads",
+    f"route   layers {layers}, {threads} threads, {removed_cells} cells more than "
+    f"{window_margin // block.getDbUnitsPerMicron()} um from the listed nets left out of the scratch session",
 ]
 for name in kept:
     plan = plans[name]
