@@ -9,6 +9,7 @@ import os
 import re
 import sys
 import time
+import traceback
 
 import odb
 import openroad
@@ -24,6 +25,17 @@ def mark(step):
 def give_up(text):
     print(f"eco3_route ERROR: {text}", flush=True)
     sys.exit(2)
+
+
+# An uncaught exception, a DEF statement not understood among them, ends
+# the step as an error of its own and not as a routing failure.
+def report_crash(kind, value, trace):
+    traceback.print_exception(kind, value, trace)
+    print(f"eco3_route ERROR: {kind.__name__}: {value}", flush=True)
+    os._exit(2)
+
+
+sys.excepthook = report_crash
 
 
 in_odb = os.environ["ECO3_IN"]
@@ -102,7 +114,7 @@ def parse_wiring(tokens, net_name):
             elif token == "RECT":
                 rect = "open"
                 index += 1
-            elif via is None and not points == [] and rect is None:
+            elif via is None and points and rect is None:
                 via = token
                 index += 1
             else:
@@ -149,9 +161,7 @@ def read_nets(def_path, only=None):
                     rule = tokens[index + 2]
                     index += 3
                 elif tokens[index] == "+" and tokens[index + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
-                    found, index = parse_wiring(tokens[index:], name)
-                    elements += found
-                    index += 0 if found else 1
+                    elements = parse_wiring(tokens[index:], name)[0]
                     break
                 else:
                     index += 1
@@ -398,9 +408,11 @@ def terms_under(shape):
 # and gains one branch net per old pin that anchors new pins. A net with
 # no wiring, or whose kept wiring would not be in one piece, is routed
 # whole.
-# Half the M1 enclosure of VIA12, and the M2 track pitch
+# Half the M1 enclosure of VIA12, the M2 track pitch, and the reach within
+# which a new pin hangs on the driver
 via_reach = 11
 track_step = 36
+driver_reach = 10 * block.getDbUnitsPerMicron()
 
 plans = {}
 for name in listed:
@@ -447,9 +459,11 @@ for name in listed:
     plan["kept"] = [elements[index] for index in kept]
     plan["removed"] = [elements[index] for index in sorted(removed)]
 
-    # Each new pin hangs on the nearest old pin of the net that leaves room
-    # for a second via beside those of the kept wiring, because the router
-    # takes the kept wiring for another net's.
+    # Each new pin hangs on an old pin of the net that leaves room for a
+    # second via beside those of the kept wiring, because the router takes
+    # the kept wiring for another net's. The driver is taken when it is
+    # near, since its output pin is long and carries no other load's via,
+    # and else the nearest such pin.
     cuts = [(elements[index][4], elements[index][5], shape) for index in kept
             if elements[index][0] == "via" for shape in shapes[index] if shape[0] == "M1"]
     anchors = []
@@ -479,6 +493,9 @@ for name in listed:
             anchor_box = anchor.getBBox()
             distance = abs((anchor_box.xMin() + anchor_box.xMax()) // 2 - x) \
                 + abs((anchor_box.yMin() + anchor_box.yMax()) // 2 - y)
+            if anchor.isOutputSignal() and distance <= driver_reach:
+                best = (-1, anchor)
+                break
             if best is None or distance < best[0]:
                 best = (distance, anchor)
         if best is None:
