@@ -776,10 +776,13 @@ def layer_names(elements, rule):
     for element in elements:
         names.update(shape[0] for shape in geometry.shapes(element, rule))
         if element[0] == "via":
-            names.add(element[6])
-    return sorted(names)
+            names.update(box.getTechLayer().getName() for box in geometry.via_object(element[6]).getBoxes())
+    return names
 
 
+stack = [layer.getName() for layer in tech_in.getLayers() if layer.getType() == "ROUTING"
+         or (layer.getType() == "CUT" and layer.getLowerLayer() is not None
+             and layer.getLowerLayer().getType() == "ROUTING")]
 added = []
 removed = []
 for name, plan in plans.items():
@@ -855,6 +858,7 @@ lines += [
     f"route   {len(shorts)} listed nets touch another pin{': ' + ' '.join(shorts) if shorts else ''}",
     f"route   new wiring on {' '.join(sorted(set(added))) or 'nothing'}",
     f"route   removed wiring on {' '.join(sorted(set(removed))) or 'nothing'}",
+    f"route   layers without a change: {' '.join(sorted(set(stack) - set(added) - set(removed))) or 'none'}",
     f"route   {len(outside)} new M1 via enclosures outside their pin, {len(outside_before)} among the removed"
     f"{': ' + ' '.join(outside) if outside else ''}",
 ]
