@@ -2,8 +2,9 @@
 # eco3_route.py : route the changed nets, hold every other wire
 #==========================================================
 # openroad -python -exit eco/eco3_route.py, from the project root, with
-# ECO3_IN, ECO3_NETS, ECO3_LAYERS, ECO3_OUT, ECO3_MODE, OUT_DIR, TECH_LEF
-# and THREADS set
+# ECO3_IN, ECO3_NETS, ECO3_LAYERS (M2-M3), ECO3_OUT, OUT_DIR, TECH_LEF and
+# THREADS set. ECO3_MODE=whole routes every listed net whole, and
+# ECO3_VIA_IN_PIN=M1 asks the router for vias inside the M1 pins.
 
 import os
 import re
@@ -364,7 +365,7 @@ def term_name(term):
 
 
 def net_terms(net):
-    terms = [term for term in net.getITerms() if not term.getSigType() in ("POWER", "GROUND")]
+    terms = [term for term in net.getITerms() if term.getSigType() not in ("POWER", "GROUND")]
     return terms + list(net.getBTerms())
 
 
@@ -400,20 +401,21 @@ def terms_under(shape):
                         found[term_name(term)] = term
     return found
 
+
 #----------------------------------------------------------
 # changed nets
 #----------------------------------------------------------
 
-# A net that keeps its wiring loses the branches to pins it no longer has,
-# and gains one branch net per old pin that anchors new pins. A net with
-# no wiring, or whose kept wiring would not be in one piece, is routed
-# whole.
 # Half the M1 enclosure of VIA12, the M2 track pitch, and the reach within
 # which a new pin hangs on the driver
 via_reach = 11
 track_step = 36
 driver_reach = 10 * block.getDbUnitsPerMicron()
 
+# A net that keeps its wiring loses the branches to pins it no longer has,
+# and gains one branch net per old pin that anchors new pins. A net with
+# no wiring, or whose kept wiring would not be in one piece, is routed
+# whole.
 plans = {}
 for name in listed:
     net = block.findNet(name)
@@ -545,7 +547,7 @@ def add_special(net, elements, rule):
             odb.dbSBox_create(swire, geometry.via_object(element[6]), element[4], element[5], "COREWIRE")
         else:
             layer_name, x1, y1, x2, y2 = geometry.shapes(element, rule)[0]
-            odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layer_name), x1, y1, x2, y2, "COREWIRE")
+            odb.dbSBox_create(swire, geometry.tech.findLayer(layer_name), x1, y1, x2, y2, "COREWIRE")
 
 
 # Every net outside the list keeps its wires as special wiring, which the
@@ -613,9 +615,11 @@ route_log = design.evalTclString("utl::teeStringEnd")
 mark("detailed route")
 
 
-def access_points(term):
+def access_points(inst, term_name):
+    if inst is None:
+        return "none, the cell is not in this block"
     points = []
-    for access in term.getPrefAccessPoints():
+    for access in inst.findITerm(term_name).getPrefAccessPoints():
         x, y = access.getPoint()
         points.append(f"({x} {y} {access.getLayer().getName()})")
     return " ".join(points) or "none"
@@ -627,10 +631,10 @@ if design.evalTclString("set eco3_status") != "0":
     if found:
         pin = found.group(1)
         inst_name, term = pin.rsplit("/", 1)
-        before = block_in.findInst(inst_name).findITerm(term)
-        after = block.findInst(inst_name).findITerm(term)
-        print(f"eco3_route ERROR: DRT-1231 on {pin}, access points in {in_odb}: {access_points(before)}, "
-              f"in the scratch session: {access_points(after)}", flush=True)
+        before = access_points(block_in.findInst(inst_name), term)
+        after = access_points(block.findInst(inst_name), term)
+        print(f"eco3_route ERROR: DRT-1231 on {pin}, access points in the cell's frame in {in_odb}: "
+              f"{before}, in the scratch session: {after}", flush=True)
         sys.exit(2)
     give_up(f"detailed_route: {message}")
 
