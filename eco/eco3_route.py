@@ -55,12 +55,20 @@ avoided = set(os.environ.get("ECO3_AVOID", "").split())
 session = int(os.environ.get("ECO3_SESSION", "1"))
 first_start = float(os.environ.get("ECO3_STARTED", started))
 
+# One net a line; a second word "whole" routes that net whole, so that a
+# neighbour in the way of a new pin can move too.
 listed = []
+forced_whole = set()
 with open(nets_file) as stream:
     for line in stream:
-        line = line.split("#", 1)[0].strip()
-        if line:
-            listed.append(line)
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) > 2 or (len(fields) == 2 and fields[1] != "whole"):
+            give_up(f"{nets_file}: line not understood: {line.strip()}")
+        listed.append(fields[0])
+        if len(fields) == 2:
+            forced_whole.add(fields[0])
 if not listed:
     give_up(f"{nets_file} lists no net")
 
@@ -425,7 +433,7 @@ for name in listed:
     terms = net_terms(net)
     plan = {"mode": "whole", "elements": elements, "kept": [], "new": [], "lost": [], "anchors": {}}
     plans[name] = plan
-    if mode == "whole" or not elements:
+    if mode == "whole" or not elements or name in forced_whole:
         continue
 
     terms_shapes = [pin_shapes(term) for term in terms]
@@ -862,7 +870,7 @@ lines += [
     f"route   {len(shorts)} listed nets touch another pin{': ' + ' '.join(shorts) if shorts else ''}",
     f"route   new wiring on {' '.join(sorted(set(added))) or 'nothing'}",
     f"route   removed wiring on {' '.join(sorted(set(removed))) or 'nothing'}",
-    f"route   layers without a change: {' '.join(sorted(set(stack) - set(added) - set(removed))) or 'none'}",
+    f"route   layers as in the input: {' '.join(sorted(set(stack) - set(added) - set(removed))) or 'none'}",
     f"route   {len(outside)} new M1 via enclosures outside their pin, {len(outside_before)} among the removed"
     f"{': ' + ' '.join(outside) if outside else ''}",
 ]

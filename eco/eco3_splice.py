@@ -125,7 +125,7 @@ with open(args.nets) as stream:
     for line in stream:
         line = line.split("#", 1)[0].strip()
         if line:
-            listed.add(line)
+            listed.add(line.split()[0])
 if not listed:
     give_up(f"{args.nets} lists no net")
 for name in sorted(listed):
