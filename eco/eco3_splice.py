@@ -174,6 +174,8 @@ for name in order_after:
     after = nets_after[name]
     if "+ NONDEFAULTRULE" in after:
         rules += 1
+    elif "+ NONDEFAULTRULE" in before:
+        fail(f"net {name} lost its non-default rule")
     if name in listed:
         if not args.start and split_net(before)[0] != split_net(after)[0]:
             fail(f"listed net {name} changed its connections or attributes")
