@@ -765,6 +765,14 @@ mark("splice")
 
 out_nets = read_nets(out_def, set(plans))
 geometry_in = Geometry(tech_in, block_in)
+
+# The written wiring of every listed net must be the kept and the routed
+# wiring element for element, so that the encoding lost nothing.
+mismatched = []
+for name, plan in plans.items():
+    expected = (plan["kept"] if plan["mode"] == "branch" else []) + new_elements[name]
+    if sorted(expected, key=repr) != sorted(out_nets[name]["elements"], key=repr):
+        mismatched.append(name)
 opens = []
 shorts = []
 for name in plans:
@@ -867,6 +875,7 @@ for kind, names, point, layer in markers:
     lines.append(f"marker  {kind} on {layer} at {point}: {names.replace('net:', '')}")
 lines += [
     f"route   {len(opens)} listed nets open{': ' + ' '.join(opens) if opens else ''}",
+    f"route   {len(mismatched)} listed nets written otherwise than routed{': ' + ' '.join(mismatched) if mismatched else ''}",
     f"route   {len(shorts)} listed nets touch another pin{': ' + ' '.join(shorts) if shorts else ''}",
     f"route   new wiring on {' '.join(sorted(set(added))) or 'nothing'}",
     f"route   removed wiring on {' '.join(sorted(set(removed))) or 'nothing'}",
@@ -884,5 +893,5 @@ lines.append(f"route   runtime {time.time() - started:.1f} s ({', '.join(steps)}
 with open(out_base + "_summary.rpt", "w") as stream:
     stream.write("\n".join(lines) + "\n")
 print("\n".join(lines), flush=True)
-if violations or opens or shorts:
+if violations or opens or shorts or mismatched:
     sys.exit(1)
