@@ -670,8 +670,8 @@ if retry and session < sessions_allowed:
     os.environ["ECO3_STARTED"] = str(first_start)
     os.execvp("openroad", ["openroad", "-python", "-no_init", "-no_splash", "-exit", sys.argv[0]])
 
-# The held nets go back to plain wiring so that the DEF of the session
-# stays small; only the routed nets are read from it.
+# The scratch copies of the held wires are dropped so that the DEF of the
+# session stays small. Only the routed nets are read from it.
 for net in held:
     net.destroySWires()
     net.clearSpecial()
