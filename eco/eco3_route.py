@@ -766,6 +766,18 @@ mark("splice")
 out_nets = read_nets(out_def, set(plans))
 geometry_in = Geometry(tech_in, block_in)
 
+# A route that left the cells kept in the scratch session could cross a
+# pin that the session did not hold, so every new element must lie inside
+# the windows, whose margin is far wider than a detour.
+strays = []
+for name in plans:
+    for element in new_elements[name]:
+        for layer_name, x1, y1, x2, y2 in geometry.shapes(element, in_nets[name]["rule"]):
+            if not any(x1 >= left + window_margin // 2 and x2 <= right - window_margin // 2
+                       and y1 >= bottom + window_margin // 2 and y2 <= top - window_margin // 2
+                       for left, bottom, right, top in windows):
+                strays.append(f"{name} ({x1} {y1})")
+
 # The written wiring of every listed net must be the kept and the routed
 # wiring element for element, so that the encoding lost nothing.
 mismatched = []
@@ -876,6 +888,8 @@ for kind, names, point, layer in markers:
 lines += [
     f"route   {len(opens)} listed nets open{': ' + ' '.join(opens) if opens else ''}",
     f"route   {len(mismatched)} listed nets written otherwise than routed{': ' + ' '.join(mismatched) if mismatched else ''}",
+    f"route   {len(strays)} new shapes less than {window_margin // 2 // block.getDbUnitsPerMicron()} um inside the edge of the cells kept"
+    f"{': ' + ' '.join(strays) if strays else ''}",
     f"route   {len(shorts)} listed nets touch another pin{': ' + ' '.join(shorts) if shorts else ''}",
     f"route   new wiring on {' '.join(sorted(set(added))) or 'nothing'}",
     f"route   removed wiring on {' '.join(sorted(set(removed))) or 'nothing'}",
@@ -893,5 +907,5 @@ lines.append(f"route   runtime {time.time() - started:.1f} s ({', '.join(steps)}
 with open(out_base + "_summary.rpt", "w") as stream:
     stream.write("\n".join(lines) + "\n")
 print("\n".join(lines), flush=True)
-if violations or opens or shorts or mismatched:
+if violations or opens or shorts or mismatched or strays:
     sys.exit(1)
