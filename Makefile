@@ -18,18 +18,12 @@ include $(sort $(wildcard mk/*.mk))
 #----------------------------------------------------------
 # Continuous integration
 #----------------------------------------------------------
+# Releases 1.1 and 1.2 get the lock, design and bench checks of their
+# patched copy (eco1-ci, eco2-ci).
 ci: check-rtl eco1-ci eco2-ci check-latency check-xprop place early check-floorplan flow-cases
 
 check-rtl:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci-rtl -j $(THREADS)
-
-# Release 1.1 on the patched copy of the RTL and bench
-eco1-ci: eco1-src
-	$(SIGNOFF) run signoff/lumajang_hte_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1 -j $(THREADS)
-
-# Release 1.2 has 1.1's function, design and bench
-eco2-ci: eco1-src
-	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff-ci-eco2 -j $(THREADS)
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/4_place.odb

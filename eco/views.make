@@ -1,11 +1,16 @@
 #==========================================================
-# views.make : hand-off views and reports of an ECO release
+# views.make : hand-off views and reports of one release
 #==========================================================
-# make -f eco/views.make, from the project root. It reads the finished
-# ECO layout in VIEWS_FLOW and builds nothing before it, so it never
-# reaches release 1.0's flow rules.
+# make -f eco/views.make VIEWS_FLOW=build/eco1/flow, from the project root.
+# It reads the finished layout in VIEWS_FLOW and builds nothing before it,
+# so it never reaches the stage rules of any release. 1.0's views are
+# checked through it too (VIEWS_FLOW=build/flow), which keeps the ECO
+# releases out of that check.
 
-VIEWS_FLOW   ?= build/eco1/flow
+ifndef VIEWS_FLOW
+$(error VIEWS_FLOW names no layout folder)
+endif
+
 BACKEND_DIR  := $(VIEWS_FLOW)
 BACKEND_LEF  := build/tech/asap7_tech_7m.lef
 THREADS      ?= 8
