@@ -134,8 +134,8 @@ workload = "+test=workload"
 [frozen]
 start  = "build/eco2/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "release 1.3 changes only connections of spare cells and the wires of the changed nets on M2, M3, V1 and V2"
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "release 1.3 changes only connections of spare cells and of four registers' data pins, and the wires of the changed nets on M2, M3, V1 and V2, with the M1 enclosures of the pins' vias"
 
 #----------------------------------------------------------
 # Targets of the fix stage
@@ -146,9 +146,9 @@ figure = "hold_slack_ns"
 min = 0.010
 
 # No cell of 1.2 is added, removed, moved or resized. Only the nets of the
-# connection list are routed: 32 new nets, 15 old nets that feed the
-# spares or lose a register pin, 9 tie nets that lose spare inputs and
-# one net that does both (fix plan, section 4).
+# connection list are routed: 20 new nets driven by spares, 13 old nets
+# that feed the spares or give up a register's data pin, and 6 tie nets
+# that lose spare inputs (fix plan, section 6).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -167,4 +167,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 57
+max = 39
