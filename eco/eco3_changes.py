@@ -50,8 +50,7 @@ def read_def(path):
                 components[tokens[1]] = " ".join(tokens[2:])
             elif section == "VIAS":
                 layers = re.findall(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
-                cuts = layers[0][1:2] if layers else sorted(set(re.findall(r"RECT (V\d)", text)))
-                vias[tokens[1]] = set(cuts)
+                vias[tokens[1]] = set(layers[0]) if layers else set(re.findall(r"RECT ([MV]\d)", text))
             elif section in ("NETS", "SPECIALNETS"):
                 nets[(section, tokens[1])] = tokens[2:]
     if not components or not nets:
@@ -68,21 +67,42 @@ def pins_of(tokens):
     return pins
 
 
-def routing_of(tokens):
+def elements_of(tokens):
+    """Routing paths of a net, one element from each ROUTED or NEW to the next."""
     start = next((i for i, t in enumerate(tokens) if t == "+" and i + 1 < len(tokens)
                   and tokens[i + 1] in ("ROUTED", "FIXED", "COVER")), None)
-    return tokens[start:] if start is not None else []
+    if start is None:
+        return []
+    elements = []
+    current = []
+    for token in tokens[start + 2:]:
+        if token == "+":
+            break
+        if token == "NEW":
+            elements.append(tuple(current))
+            current = []
+            continue
+        current.append(token)
+    if current:
+        elements.append(tuple(current))
+    return elements
 
 
-def layers_of(routing, vias):
+def via_layers(name, vias):
+    if name in vias:
+        return vias[name]
+    match = re.match(r"^VIA(\d)(\d)", name)
+    if match:
+        return {f"M{match.group(1)}", f"V{match.group(1)}", f"M{match.group(2)}"}
+    return set()
+
+
+def layers_of(elements, vias):
     layers = set()
-    for index, token in enumerate(routing):
-        if index > 0 and routing[index - 1] in ("ROUTED", "FIXED", "COVER", "NEW"):
-            layers.add(token)
-        elif token in vias:
-            layers |= vias[token]
-        elif re.match(r"^VIA\d\d", token):
-            layers.add("V" + token[3])
+    for element in elements:
+        layers.add(element[0])
+        for token in element[1:]:
+            layers |= via_layers(token, vias)
     return {layer for layer in layers if re.match(r"^[MV]\d$", layer)}
 
 
@@ -125,11 +145,13 @@ def main():
             rows.append(("connect", name, f"{inst}/{pin}", ""))
         for inst, pin in sorted(pins_before - pins_after):
             rows.append(("cut", name, f"{inst}/{pin}", ""))
-        routing_before, routing_after = routing_of(before), routing_of(after)
-        if routing_before != routing_after:
-            touched = layers_of(routing_before, vias) | layers_of(routing_after, vias)
+        elements_before, elements_after = elements_of(before), elements_of(after)
+        added = set(elements_after) - set(elements_before)
+        removed = set(elements_before) - set(elements_after)
+        if added or removed:
+            touched = layers_of(added | removed, vias)
             layers_changed |= touched
-            state = "new" if not before else ("removed" if not after else "rerouted")
+            state = "new" if not elements_before else ("removed" if not elements_after else "rerouted")
             rows.append(("wire", name, state, " ".join(sorted(touched))))
 
     outside = sorted(layers_changed - allowed)
