@@ -1,8 +1,8 @@
 #==========================================================
-# eco3_bench.mk : release 1.3 bench on old RTL
+# eco3_bench.mk : release 1.3 bench on old RTL, mutants
 #==========================================================
 
-.PHONY: eco3-sim-old
+.PHONY: eco3-sim-old eco3-mutants eco3-cases
 
 #----------------------------------------------------------
 # the 1.3 bench on release 1.1's function
@@ -64,3 +64,18 @@ eco3-sim-old: $(ECO3_OLD_SRC)/design.json
 	fi; \
 	if [ $$failed -eq 0 ]; then echo "eco3-sim-old PASS: the $$(wc -l < $(ECO3_OLD)/seen.txt) listed cases fail on release 1.1's function, and nothing else"; fi; \
 	exit $$failed
+
+#----------------------------------------------------------
+# mutants of the cancel wire
+#----------------------------------------------------------
+
+# Each mutant is built in its own folder, four at a time (about 40 minutes),
+# and runs every bench run. The target fails when a mutant survives.
+eco3-mutants: eco3-src
+	$(PYTHON_EXE) eco/eco3_mutants.py --src $(ECO3_SRC) --out $(ECO3_DIR)/mutants --jobs 4 --flags "$(SIM_FLAGS)"
+
+# The mutant script must report a survivor when it is given a no-op mutant.
+eco3-cases: eco3-src
+	@$(MAKE) --no-print-directory check-selftest CHECK_DIR=$(ECO3_DIR)/checks \
+	    CHECK_CASES="$(sort $(wildcard tests/cases/eco3_mutants_*.sh))" \
+	    CHECK_ENV="PYTHON_EXE=$(PYTHON_EXE) ECO3_SRC=$(ECO3_SRC) SIM_FLAGS='$(SIM_FLAGS)'"
