@@ -1,26 +1,68 @@
-# Release 1.3 testbench change: a dropped run cancels the pending first half
-# of the class it credits (Lumajang-HTE port interface, section 9.3). Applied
-# by make eco3-src after eco/eco3_rtl.patch, with patch -p1.
+# Release 1.3 testbench change: a sector that aborts a flit by a class
+# change cancels nothing of its own class (Lumajang-HTE port interface,
+# section 9.3). Applied by make eco3-src after eco/eco3_rtl.patch, with
+# patch -p1.
 
 --- a/tb/hte_ref_model.sv
 +++ b/tb/hte_ref_model.sv
-@@ -419,12 +419,14 @@
+@@ -419,10 +419,12 @@
        due_max[c]++;
      endfunction
  
 -    // A run credits the class of its first index 3 sector, once.
-+    // A run credits the class of its first index 3 sector, once, and only
-+    // that sector cancels a pending first half. The class bits of the other
-+    // sectors are not trusted, because one fault can flip any of them.
-     function void drop_sector(bit [1:0] index, bit c, longint t);
+-    function void drop_sector(bit [1:0] index, bit c, longint t);
++    // A run credits the class of its first index 3 sector, once. A sector
++    // that aborts a flit by a class change cancels nothing of its own
++    // class, because after a single fault it names the class not sent.
++    function void drop_sector(bit [1:0] index, bit c, bit class_abort, longint t);
        count(DROP_FRAMING, 1, 1);
 -      cancel_pending(c, t);
++      if (!class_abort) cancel_pending(c, t);
        if (index == 2'd3 && run_credit) begin
          give_credit(c);
-+        cancel_pending(c, t);
          run_credit = 0;
+@@ -585,11 +587,13 @@
+       bit       aborted;
+       bit       restart;
+       bit       run_after;
+-      index     = side[9:8];
+-      c         = side[10];
+-      aborted   = 0;
+-      restart   = 0;
+-      run_after = 1;
++      bit       class_abort;
++      index       = side[9:8];
++      c           = side[10];
++      aborted     = 0;
++      restart     = 0;
++      run_after   = 1;
++      class_abort = 0;
+       sectors_taken++;
+ 
+       // sector of the flit in progress
+@@ -609,9 +613,10 @@
+           end
+           return;
+         end
+-        restart   = !restarted;
+-        run_after = abort_flit(index, c, t);
+-        aborted   = 1;
++        restart     = !restarted;
++        class_abort = c != flit_class;
++        run_after   = abort_flit(index, c, t);
++        aborted     = 1;
+       end
+ 
+       // start of a flit, or a dropped sector
+@@ -623,7 +628,7 @@
+           dropping   = 1;
+           run_credit = run_after;
+         end
+-        drop_sector(index, c, t);
++        drop_sector(index, c, class_abort, t);
        end
      endfunction
+ 
 --- a/tb/hte_tb.sv
 +++ b/tb/hte_tb.sv
 @@ -300,6 +300,35 @@
@@ -105,7 +147,7 @@
      bit [31:0] framing_now;
      bit [31:0] full_now;
      int        left[2];
-@@ -575,6 +623,37 @@
+@@ -575,6 +623,38 @@
        complain($sformatf("%s: DROP_FRAMING up by %0d and DROP_FULL by %0d, expected %0d and %0d", name,
                           16'(framing_now[15:0] - case_framing[15:0]), 16'(full_now[15:0] - case_full[15:0]), framing, full));
      end
@@ -114,11 +156,12 @@
 +
 +  // A header of class h straddles two flits with the faulty sectors between
 +  // them. Every header passes its check, so each flag and each cleared
-+  // second half comes from a malformed or cancelled half.
++  // second half comes from a malformed or cancelled half. Flits of the other
++  // class that leave in the case were stored before it.
 +  task automatic pending_check(string name, bit h, int credit_req, int credit_rsp, int framing,
-+                               int malformed, int flags, int halves);
++                               int malformed, int flags, int halves, int full = 0, int other_left = 0);
 +    bit [31:0] malformed_now;
-+    case_check(name, credit_req, credit_rsp, h ? 0 : 2, h ? 2 : 0, framing, 0, 0);
++    case_check(name, credit_req, credit_rsp, h ? other_left : 2, h ? 2 : other_left, framing, full, 0);
 +    read_value(ADDR_COUNTERS + 16'(4 * MALFORMED), malformed_now);
 +    if (malformed_now[15:0] - case_malformed[15:0] != 16'(malformed)) begin
 +      complain($sformatf("%s: MALFORMED up by %0d, expected %0d", name, 16'(malformed_now[15:0] - case_malformed[15:0]), malformed));
@@ -143,7 +186,7 @@
    endtask
  
    //==========================================================
-@@ -893,6 +972,22 @@
+@@ -893,6 +973,22 @@
      case_check(name, c ? 0 : 1, c ? 1 : 0, c ? 1 : 2, c ? 2 : 1, 4, 0);
    endtask
  
@@ -166,7 +209,7 @@
    task automatic run_errors();
      limit_cycles = 12000;
      crd_stall[1] = 1;
-@@ -988,6 +1083,14 @@
+@@ -988,6 +1084,14 @@
      // one class bit flipped in a flit between whole flits
      for (int position = 0; position < 4 + loop_bias; position++) framing_single(position, 0, 1);
  
@@ -181,34 +224,68 @@
      // sector 0 flipped into the response class while its half is full
      stall_egress(1);
      for (int n = 0; n < 8 + loop_bias; n++) source.send_flit(1, 2, 50, 0, 0, 0);
-@@ -1548,6 +1651,38 @@
+@@ -1025,6 +1129,26 @@
+                  index == 0 ? 1 : 2, index == 0 ? 3 : 2);
+     end
+ 
++    // A response flit sent into its full half has the request class bit in
++    // sector 2, between the halves of a request header. That sector aborts
++    // the full flit by a class change, so the request half stays pending.
++    exact_headers(1);
++    stall_egress(1);
++    for (int n = 0; n < 8 + loop_bias; n++) source.send_flit(1, 2, 50, 0, 0, 0);
++    wait_sent();
++    cycles(30);
++    if (model.stored(1) != 8) complain($sformatf("%0d response flits stored, expected 8", model.stored(1)));
++    case_start();
++    source.send_kinds(0, {SLOT_FIRST, 30'h0}, 0);
++    source.send_sectors(1, 8'b11_10_01_00, 4, 0, 0);
++    source.queue[source.queue.size() - 2].side[10] = 1'b0;
++    source.send_kinds(0, {30'h0, SLOT_SECOND}, 0);
++    wait_sent();
++    cycles(30);
++    crd_stall[1] = 0;
++    pending_check("class bit of sector 2 flipped in a full half beside a pending request half", 0, 0, 0, 2, 0, 0, 0, 2, 8);
++    exact_headers(0);
++
+     // a CRC verdict that flags sector 0 of a flit while every entry of its
+     // half is in use
+     for (int c = 0; c < 2 + loop_bias; c++) begin
+@@ -1548,6 +1672,45 @@
        complain($sformatf("flit cut after three sectors: CRC_ERRORS up by %0d, expected 1", 16'(crc_after[15:0] - crc_before[15:0])));
      end
  
-+    // A dropped run cancels a pending first half only at the index 3
-+    // sector that returns its credit. The first run returns none, so the
-+    // controller is one request credit short until the reset below.
++    // Two faults beside a pending first half. Only the sector that aborts
++    // a flit by a class change is exempt from cancelling, so each of these
++    // runs cancels the half and the second half that follows is malformed.
++    // A run without an index 3 sector cancels too, although it returns no
++    // credit, so the controller is one request credit short until the reset
++    // below.
 +    exact_headers(1);
 +    case_start();
 +    source.send_kinds(0, {SLOT_FIRST, 30'h0}, 0);
 +    source.send_sectors(0, 8'b01_10_01_01, 4, 1, 0);
 +    source.send_kinds(0, {30'h0, SLOT_SECOND}, 0);
-+    pending_check("pending request half, then sectors 0 and 3 with index 1", 0, 0, 0, 4, 0, 0, 0);
++    pending_check("pending request half, then sectors 0 and 3 with index 1", 0, 0, 0, 4, 1, 2, 1);
++
++    // sector 3 follows the class abort in the same run
 +    case_start();
 +    source.send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
 +    source.send_fault(0, 2, 2'd0, 1, 0);
 +    source.queue[source.queue.size() - 1].side[10] = 1'b1;
 +    source.send_kinds(1, {30'h0, SLOT_SECOND}, 0);
-+    pending_check("pending response half, then class bits of sectors 2 and 3 flipped", 1, 1, 0, 4, 0, 0, 0);
++    pending_check("pending response half, then class bits of sectors 2 and 3 flipped", 1, 1, 0, 4, 1, 2, 1);
++
++    // a class change inside a run aborts no flit
 +    case_start();
 +    source.send_kinds(0, {SLOT_FIRST, 30'h0}, 0);
 +    source.send_fault(1, 0, 2'd3, 0, 0);
 +    source.queue[source.queue.size() - 1].side[10] = 1'b0;
 +    source.send_kinds(0, {30'h0, SLOT_SECOND}, 0);
-+    pending_check("pending request half, then sector 0 with index 3 and class bit of sector 3 flipped", 0, 0, 1, 4, 0, 0, 0);
++    pending_check("pending request half, then sector 0 with index 3 and class bit of sector 3 flipped", 0, 0, 1, 4, 1, 2, 1);
 +
-+    // The closing flit's sector 0 is taken as a request flit, and the run
-+    // that follows credits the response class, so it cancels the half.
++    // The closing flit's sector 0 is taken as a request flit, which sector 1
++    // aborts by a class change. Sector 2 then cancels the response half.
 +    case_start();
 +    source.send_kinds(1, {SLOT_FIRST, 30'h0}, 0);
 +    source.send_kinds(1, {30'h0, SLOT_SECOND}, 0);
@@ -220,7 +297,7 @@
      // a core reset gives the controller its full credits back
      core_reset(16);
      enable_traffic();
-@@ -1625,7 +1760,7 @@
+@@ -1625,7 +1788,7 @@
        default:      complain($sformatf("unknown test %s", test_name));
      endcase
      model.report();
