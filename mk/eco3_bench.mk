@@ -30,9 +30,7 @@ errors: class bit of sector 3 flipped beside a pending request half
 errors: class bit of sector 1 flipped beside a pending response half
 errors: class bit of sector 2 flipped beside a pending response half
 errors: class bit of sector 3 flipped beside a pending response half
-model: pending request half, then sectors 0 and 3 with index 1
-model: pending response half, then class bits of sectors 2 and 3 flipped
-model: pending request half, then sector 0 with index 3 and class bit of sector 3 flipped
+errors: class bit of sector 2 flipped in a full half beside a pending request half
 endef
 export ECO3_OLD_FAILS
 
