@@ -2,7 +2,7 @@
 # eco3_bench.mk : release 1.3 bench on old RTL, mutants
 #==========================================================
 
-.PHONY: eco3-sim-old eco3-mutants eco3-cases
+.PHONY: eco3-sim-old eco3-mutants eco3-mutant-cases
 
 #----------------------------------------------------------
 # the 1.3 bench on release 1.1's function
@@ -14,9 +14,9 @@ ECO3_OLD         := $(ECO3_DIR)/old
 ECO3_OLD_SRC     := $(ECO3_OLD)/src
 ECO3_OLD_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco3_tb.patch
 
-$(ECO3_OLD_SRC)/design.json: $(ECO3_OLD_PATCHES) $(ECO1_COPIED)
+$(ECO3_OLD_SRC)/design.json: $(ECO3_OLD_PATCHES) $(ECO_COPIED)
 	@rm -rf $(ECO3_OLD_SRC) && mkdir -p $(ECO3_OLD_SRC)
-	@tar cf - $(filter-out design.json,$(ECO1_COPIED)) | tar xf - -C $(ECO3_OLD_SRC)
+	@tar cf - $(filter-out design.json,$(ECO_COPIED)) | tar xf - -C $(ECO3_OLD_SRC)
 	@for p in $(ECO3_OLD_PATCHES); do patch -s -p1 -d $(ECO3_OLD_SRC) < $$p || exit 1; done
 	@if find $(ECO3_OLD_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "eco3: a patch did not apply cleanly"; exit 1; fi
 	@sed -e 's|"rtl/|"$(ECO3_OLD_SRC)/rtl/|' -e 's|"tb/|"$(ECO3_OLD_SRC)/tb/|' design.json > $@
@@ -73,7 +73,7 @@ eco3-mutants: eco3-src
 	$(PYTHON_EXE) eco/eco3_mutants.py --src $(ECO3_SRC) --out $(ECO3_DIR)/mutants --jobs 4 --flags "$(SIM_FLAGS)"
 
 # The mutant script must report a survivor when it is given a no-op mutant.
-eco3-cases: eco3-src
+eco3-mutant-cases: eco3-src
 	@$(MAKE) --no-print-directory check-selftest CHECK_DIR=$(ECO3_DIR)/checks \
 	    CHECK_CASES="$(sort $(wildcard tests/cases/eco3_mutants_*.sh))" \
 	    CHECK_ENV="PYTHON_EXE=$(PYTHON_EXE) ECO3_SRC=$(ECO3_SRC) SIM_FLAGS='$(SIM_FLAGS)'"
