@@ -166,3 +166,145 @@ The stage then moves pins only (eco/eco3_connect.tcl). A spare input
 leaves its tie net and joins a signal net, a spare output drives a new
 net, and the data pin of each corrected register leaves its old net for
 the correction's output. No cell is added, removed, moved or resized.
+
+Before any pin moved, the connection list of the final rule was timed at
++63.9 ps of setup at SS and +38.7 ps of hold at FF through the spares, with
+the design's worst hold at FF unchanged at +11.5 ps (run R18, trial T4).
+It uses 17 spare gates and 3 spare buffers in groups g29, g30, g31 and g36,
+and changes 39 nets: 20 new nets driven by spares, 13 old nets that feed
+spares or give up a register's data pin, and 6 tie nets that lose spare
+inputs.
+
+7 Route of the changed nets
+===========================
+
+The detailed router moves neighbours and clock trunks of a net that it
+routes, whatever their wire type. The route step (eco/eco3_route.py)
+therefore writes the connected database as DEF and reads it into a scratch
+session in which every net that the fix does not change is special wiring,
+which the router leaves alone. Cells more than 10 um from the changed nets
+are left out of that session. An old net that gains a pin keeps its wiring
+and gets a branch from the new pin to its driver, or to its nearest old pin
+if the driver is more than 10 um away. An old net that loses a pin keeps
+its wiring less the branch to that pin, and a new net is routed whole. The
+new wiring is then spliced into the connected database, and the splice
+check (eco/eco3_splice.py) compares every other net with release 1.2's DEF
+and fails on any difference.
+
+Only M2 and M3 are offered to the router, with V1 and V2. The layers that
+the fix changes are listed in the table below (run R18). M1 changes with
+every pin that the fix connects, because the V1 via that reaches a pin
+has an M1 enclosure that stands out of the pin. A trial of the sign-off
+command with M1 in the frozen layers failed on 38 such vias, so M1 is not
+frozen. M4 to M7 and V3 to V6 hold every shape of release 1.2, the power
+grid on M6 and M7 included.
+
+============  ======================================================
+Layer         Change
+============  ======================================================
+M1            V1 enclosures of the connected and cut pins
+V1, M2, V2    wires and vias of the changed nets
+M3            wires of the changed nets
+V3 to M7      none (frozen in sign-off)
+============  ======================================================
+
+Five masks change: M1, V1, M2, V2 and M3.
+
+The first route of the final rule (trial T3) stopped on a short between
+the output of spare_g30_nand2_4 and a clk_core leaf wire on M2 that runs
+over the pin, both with M2 and M3 alone and with M4 added. The spare is
+now on the stage's avoid list (eco/eco3_avoid.txt, with its reason), and
+the mapping took another NAND2 of the same group. In trial T4 the first
+session ended with one branch meeting its own net's wiring, and the second
+session tried the next old pin of that net and routed all 39 nets with no
+violation, in 349 s. One old net (_09286_) was routed whole because none of
+its old pins had room for a branch. DRT-1231 did not occur, since the
+router sees only the changed nets and the cells near them.
+
+The sign-off command's routing check then found ten minimum-area
+violations on M2 and M3, each the lone enclosure of a via that the
+trimming of a net left behind: a VIA23 whose M2 branch to a cut pin was
+removed, or a VIA12 on a kept pin whose M2 wire went with the cut
+branch. The trimming now also removes a via whose one side touches
+nothing of its net, an M1 side on a kept pin counting as touched
+(trial T5).
+
+8 Timing
+========
+
+The table below gives the worst slack in func mode of release 1.2's final
+step and of the 1.3 stage's expect and final steps, as the stage scripts
+time them (run R18), in ps.
+
+==========================  ==========  ========  ========
+Step                        Setup, SS   Hold, SS  Hold, FF
+==========================  ==========  ========  ========
+Release 1.2, final          +88.2       +17.4     +11.5
+Expect, through the spares  +63.9                 +38.7
+Release 1.3, final          +41.2       +17.4     +11.5
+==========================  ==========  ========  ========
+
+The worst setup path of release 1.3 is the ingress sideband into the
+forced resolve of the request class (u_ingress.side[9] to
+u_parser.parse_resolve_force[0]), the path that release 1.2 met with
++90.1 ps, now through the spare OAI21 and inverter of the correction. The
+routed wire of the correction on M2 and M3 costs 22.7 ps against the
+placement estimate. Hold at FF is that of release 1.2, and no hold cell
+was needed. Every clock net keeps its rule (216 of 216).
+
+9 Sign-off configuration
+========================
+
+Release 1.3 is signed off by signoff/lumajang_hte_eco3.toml, which
+includes the locked limits of release 1.3, equal to those of release 1.0.
+Its design is the 1.3 copy and its reference netlist is that copy
+synthesized with 1.0's script, so the equivalence check proves the
+corrected layout against the new function.
+
+The [frozen] table starts from release 1.2's final database and keeps
+ports, pins, pin order, outline, placement, base layers and the clock
+tree, and the layers V3, M4, V4, M5, V5, M6, V6 and M7. The netlist and
+the logic are left out, because the fix changes both, and M1 is left out
+for the reason of section 7. No exception is needed: no cell is added,
+removed, moved or resized, and no filler, decap or tap leaves its site.
+
+The goals hold cells added, removed, moved and resized at 0, the nets
+rerouted at 39, the count of changed nets in the connection list, and
+hold at FF at 10 ps or more, as for releases 1.1 and 1.2.
+
+10 Spares after the fix
+=======================
+
+The spare report (make eco3-report-spares) counts a spare as used once
+the fix takes an input off its group's tie net or loads its output, and
+measures the reach of the free spares that remain against the plan's
+bounds (Lumajang-HTE release 1.2 spare plan, section 4). On run R18 it
+found the 20 used spares that the stage expects, and every register and
+gate still within 28 um of a free spare of each logic type (the BUFx2 is
+the farthest, 25.7 um worst and 17.6 um at the 95th percentile) and
+within 33.0 um of a free spare flop. No region lost its reach.
+
+The mapping study (make eco3-study) fitted release 1.1's change once more
+onto the free spares of release 1.3. The fit itself times well, +166.6 ps
+of setup at SS and +50.8 ps of hold at FF through the spares, but it takes
+the design's worst setup at SS from +41.2 ps to -9.6 ps, so the study
+fails. Two of its spare inputs join nets on the path that release 1.3 now
+makes the worst, the ingress sideband register u_ingress.side[9] among
+them. The study isolates such nets with a spare BUFx2 beside the driver,
+but the buffers of groups g29 to g31 next to the parser are taken by the
+fix, and the nearest free one (g34) lies 16 um from the driver, so its
+wire loads the driver that it should shield. A further fix in the parser
+region must therefore leave that path alone or buffer it with a delay
+cell of the group next to the driver. This is listed as open.
+
+11 Change list and masks
+========================
+
+make eco3-handoff writes the views of release 1.3 (GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF and both SDC modes), the spare map with the
+used spares marked, and the change list (lumajang_hte_changes.csv, by
+eco/eco3_changes.py). The change list names each pin connected or cut and
+each net with new wiring, with the layers of its changed paths. It fails
+on any cell that is added, removed or moved between releases 1.2 and 1.3,
+or on a changed layer outside M1, V1, M2, V2 and M3. For run R18 it lists
+58 pins connected, 38 cut and 39 nets with new wiring, on five masks.

@@ -44,6 +44,7 @@ nets_file = os.environ["ECO3_NETS"]
 out_base = os.environ["ECO3_OUT"]
 mode = os.environ.get("ECO3_MODE", "branch")
 bottom_layer, top_layer = os.environ.get("ECO3_LAYERS", "M2-M3").split("-")
+allowed_layers = {f"M{number}" for number in range(1, int(top_layer[1:]) + 1)}
 threads = int(os.environ["THREADS"])
 work_dir = out_base + "_work"
 os.makedirs(work_dir, exist_ok=True)
@@ -312,6 +313,20 @@ def prune(element_shapes, kept_pin_touch, lost_pin_touch):
             if len(link) > len(live) and len([other for other in live if other not in patches]) <= 1:
                 removed.add(index)
                 changed = True
+
+        # A via with one side that touches nothing of the net is left over
+        # from a removed branch, and its lone enclosure breaks the minimum
+        # area rule. A via on a kept pin stays, since it may be all that
+        # holds the pin.
+        for index, shapes in enumerate(element_shapes):
+            if index in removed or kept_pin_touch[index] or len({shape[0] for shape in shapes}) < 2:
+                continue
+            for shape in shapes:
+                if not any(touches(shape, other) for neighbour in links[index] if neighbour not in removed
+                           for other in element_shapes[neighbour]):
+                    removed.add(index)
+                    changed = True
+                    break
     return removed
 
 
@@ -458,6 +473,12 @@ for name in listed:
         lost_touch.append(hit_lost)
     plan["lost"] = sorted(lost)
     plan["new"] = [terms[index] for index in range(len(terms)) if index not in touched]
+
+    # A net that loses a pin and lies on the fix's layers alone is routed
+    # whole, since trimming leaves stubs and vias below the minimum area.
+    if lost and {shape[0] for element_shapes in shapes for shape in element_shapes} <= allowed_layers:
+        plan["reason"] = "loses a pin, on the fix's layers"
+        continue
     removed = prune(shapes, kept_touch, lost_touch) if lost else set()
     kept = [index for index in range(len(elements)) if index not in removed]
     kept_terms = [index for index in sorted(touched)]

@@ -88,7 +88,7 @@ define eco3_final_report
 	@cp $(ECO3_START)/scan_chains.txt $(ECO3_FLOW)/scan_chains.txt
 	@{ grep "^check_eco3_map" $(ECO3_FLOW)/map.log; grep "^Through the spares" $(ECO3_FLOW)/map.log; \
 	   cat $(ECO3_FLOW)/eco3_summary.rpt; grep -v "^route   [0-9]* new M1" $(ECO3_FLOW)/9_2_route_summary.rpt; \
-	   tail -1 $(ECO3_FLOW)/9_2_splice.log; grep "^after" $(ECO3_FLOW)/eco1_summary.rpt; } > $(ECO3_FLOW)/eco3_stage.rpt
+	   tail -1 $(ECO3_FLOW)/9_2_splice.log; grep "^after" $(ECO3_FLOW)/eco1_summary.rpt | tail -1; } > $(ECO3_FLOW)/eco3_stage.rpt
 	@cat $(ECO3_FLOW)/eco3_stage.rpt
 endef
 $(eval $(call eco_final,eco3,ECO3,9_2_route))
