@@ -52,7 +52,7 @@ CHECKS_1.1 := eco1-check-rtl eco1-own-checks eco1-check-clocks eco1-report-scan-
 CHECKS_1.2 := eco2-check eco2-own-checks eco2-check-clocks eco2-report-scan-enable eco2-check-handoff \
               eco2-integration-report eco2-report-spares eco2-cases
 CHECKS_1.3 := eco3-check-rtl eco3-check eco3-own-checks eco3-check-clocks eco3-report-scan-enable eco3-check-handoff \
-              eco3-integration-report
+              eco3-integration-report eco3-report-spares eco3-cases eco3-sim-old
 
 # A stage runs at THREADS (8) and a sign-off run at SIGNOFF_JOBS, so one
 # stage and two sign-off runs fit the 15 cores. PIPELINE_JOBS only bounds
