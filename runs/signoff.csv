@@ -41,3 +41,17 @@ lumajang_hte_eco2,setup_slack_ns,0.088157
 lumajang_hte_eco2,synth_cells,32896
 lumajang_hte_eco2,timed_endpoints,39660
 lumajang_hte_eco2,wire_length_um,355570
+lumajang_hte_eco3,bench_throughput_gbps,544
+lumajang_hte_eco3,cell_area_um2,6613.39
+lumajang_hte_eco3,core_area_um2,27556.6
+lumajang_hte_eco3,die_area_um2,29341.2
+lumajang_hte_eco3,excepted_endpoints,2190
+lumajang_hte_eco3,exceptions,7
+lumajang_hte_eco3,hold_slack_ns,0.011453
+lumajang_hte_eco3,max_delays_ns,3.941
+lumajang_hte_eco3,period_ns,0.941
+lumajang_hte_eco3,power_mw,132.851
+lumajang_hte_eco3,setup_slack_ns,0.042417
+lumajang_hte_eco3,synth_cells,32891
+lumajang_hte_eco3,timed_endpoints,39660
+lumajang_hte_eco3,wire_length_um,355964
