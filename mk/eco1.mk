@@ -26,6 +26,10 @@ ECO1_LIBERTY  := $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm
 ECO1_HOLD_MARGIN  := 12
 ECO1_HOLD_TRIGGER := 10.5
 
+# The scan chain list is written by the place step of release 1.0, and a
+# parallel build of the releases reads it before that step has run.
+$(BACKEND_DIR)/scan_chains.txt: $(BACKEND_DIR)/4_place.odb ;
+
 ECO1_EDIT_INPUTS  := eco/eco1_cones.py eco/eco1_edit.tcl $(ECO1_COMMON) $(ECO1_SYNTH)/1_synth.v \
                      $(BACKEND_DIR)/1_synth.v $(BACKEND_DIR)/6_final.v $(BACKEND_DIR)/6_final.odb \
                      $(BACKEND_DIR)/6_final.spef $(BACKEND_DIR)/scan_chains.txt
