@@ -85,7 +85,7 @@ credited index 3 sector, was tried first and dropped. It mends the same
 single faults, but a run that returns no credit then cancels nothing. With
 two faults, a first half of the class then stays pending across a dropped
 flit and joins the second half of another header, so two headers become
-one that passes every check. The fault enumeration of section 6 counted
+one that passes every check. The fault enumeration of section 5 counted
 732 such cases for that rule, against 18 for release 1.1.
 
 4 RTL change
@@ -103,7 +103,42 @@ only a class abort with index 1, 2 or 3 changes. The change reaches four
 registers of the parser: the two pending valid bits and the two bits of
 the pipelined forced resolve. No port, counter or credit register changes.
 
-5 Correction at the changed pins
+5 Verification of the rule
+==========================
+
+The rule was checked before the stage by the protocol models, the fault
+enumeration, the bench of the 1.3 copy and a design review.
+
+- The Murphi pipeline model takes the 1.3 rule as its default and checks
+  that a straddled header between two fault-free flits is joined. Its
+  variant with the 1.2 rule stops on that check (Lumajang-HTE protocol
+  models, section 5.7). make model passed every run in 7 min 29 s.
+- eco/framing_faults.py frames every stream of three flits with every
+  single fault and every pair of faults. The credits of 1.3 equal those of
+  1.1 in all 9,688 cases. The 72 class bit faults in sectors 1 to 3 are
+  the only single faults whose outcome changes, and each now leaves the
+  straddled header joined. The 24 class bit faults in sector 0 keep their
+  outcome. Among the two-fault rows of the port interface, section 9.1,
+  the outcome changes in 144 of the 1,528 cases of neighbouring flits, 24
+  of the 312 with one extra credit and 120 of the 432 with one credit
+  lost, and headers left unjoined fall from 408 to 144 over these rows.
+  In 18 of the 432 cases, release 1.3 joins two headers that release 1.1
+  keeps apart (DR-41, and Lumajang-HTE protocol models, section 5.7).
+- The bench of the 1.3 copy (eco/eco3_tb.patch) models the 1.3 rule from
+  the port interface and runs the DR-26 stream with sector 0, 1, 2 or 3
+  flipped, beside a pending half of either class, and a class bit flipped
+  in a flit sent into a full half. All nine bench runs pass on the 1.3
+  copy. On release 1.2's function (make eco3-sim-old) exactly the seven
+  cases whose outcome the rule changes fail, the six DR-26 cases of
+  sectors 1 to 3 among them, and every other case passes.
+- The mutants of the changed expression (make eco3-mutants) are each
+  built in their own copy and run on every bench run.
+- The review of the rule against the requirements, the plan, the port
+  interface and this plan found DR-41 to DR-44, each with a failing case
+  under tests/cases/review13 (Lumajang-HTE design review). DR-41 is a new
+  two-fault weakness of the rule and stays open.
+
+6 Correction at the changed pins
 ================================
 
 Copying the changed cones of the reference netlist, as release 1.1 did
@@ -149,7 +184,7 @@ internal names differ from the layout's, so its figure only shows the
 depth of the copied cones. The correction matches by value on the
 layout's own netlist.
 
-6 Mapping and connections
+7 Mapping and connections
 =========================
 
 The correction is mapped onto the spare types by the mapping study's
@@ -175,7 +210,7 @@ and changes 39 nets: 20 new nets driven by spares, 13 old nets that feed
 spares or give up a register's data pin, and 6 tie nets that lose spare
 inputs.
 
-7 Route of the changed nets
+8 Route of the changed nets
 ===========================
 
 The detailed router moves neighbours and clock trunks of a net that it
@@ -185,8 +220,9 @@ session in which every net that the fix does not change is special wiring,
 which the router leaves alone. Cells more than 10 um from the changed nets
 are left out of that session. An old net that gains a pin keeps its wiring
 and gets a branch from the new pin to its driver, or to its nearest old pin
-if the driver is more than 10 um away. An old net that loses a pin keeps
-its wiring less the branch to that pin, and a new net is routed whole. The
+if the driver is more than 10 um away. An old net that loses a pin is routed
+whole if its wiring lies on M1 to M3 only, and otherwise keeps its wiring
+less the branch to that pin. A new net is routed whole. The
 new wiring is then spliced into the connected database, and the splice
 check (eco/eco3_splice.py) compares every other net with release 1.2's DEF
 and fails on any difference.
@@ -217,43 +253,51 @@ now on the stage's avoid list (eco/eco3_avoid.txt, with its reason), and
 the mapping took another NAND2 of the same group. In trial T4 the first
 session ended with one branch meeting its own net's wiring, and the second
 session tried the next old pin of that net and routed all 39 nets with no
-violation, in 349 s. One old net (_09286_) was routed whole because none of
-its old pins had room for a branch. DRT-1231 did not occur, since the
+violation, in 349 s. DRT-1231 did not occur, since the
 router sees only the changed nets and the cells near them.
 
 The sign-off command's routing check then found ten minimum-area
-violations on M2 and M3, each the lone enclosure of a via that the
-trimming of a net left behind: a VIA23 whose M2 branch to a cut pin was
-removed, or a VIA12 on a kept pin whose M2 wire went with the cut
-branch. The trimming now also removes a via whose one side touches
-nothing of its net, an M1 side on a kept pin counting as touched
-(trial T5).
+violations on M2 and M3 of T4's layout, each the lone enclosure of a via
+that the trimming of a net left behind: a VIA23 whose M2 branch to a cut
+pin was removed, or a VIA12 on a kept pin whose M2 wire went with the cut
+branch. A first repair also removed every via with one side touching
+nothing, but on the tie nets that took vias that alone held a kept pin,
+split their wiring and sent them whole, with their M4 wires. In trial T5
+the nets that lose a pin and lie on M1 to M3 (the four corrected data nets
+and the tie nets of g36) are routed whole, and the trimming removes a
+via with one side touching nothing unless it stands on a kept pin. The
+tie nets of g29, g30 and g31, which run on M4 as well, are trimmed. T5
+routed clean in two sessions (330 s), and the sign-off command found no
+routing marker.
 
-8 Timing
+9 Timing
 ========
 
 The table below gives the worst slack in func mode of release 1.2's final
 step and of the 1.3 stage's expect and final steps, as the stage scripts
-time them (run R18), in ps.
+time them, and of sign-off (run R18, trial T5), in ps.
 
 ==========================  ==========  ========  ========
 Step                        Setup, SS   Hold, SS  Hold, FF
 ==========================  ==========  ========  ========
 Release 1.2, final          +88.2       +17.4     +11.5
 Expect, through the spares  +63.9                 +38.7
-Release 1.3, final          +41.2       +17.4     +11.5
+Release 1.3, final          +42.4       +17.4     +11.5
+Release 1.3, sign-off       +42.4       +20.1     +11.45
 ==========================  ==========  ========  ========
 
 The worst setup path of release 1.3 is the ingress sideband into the
 forced resolve of the request class (u_ingress.side[9] to
 u_parser.parse_resolve_force[0]), the path that release 1.2 met with
 +90.1 ps, now through the spare OAI21 and inverter of the correction. The
-routed wire of the correction on M2 and M3 costs 22.7 ps against the
+routed wires of the correction on M2 and M3 cost 21.5 ps against the
 placement estimate. Hold at FF is that of release 1.2, and no hold cell
-was needed. Every clock net keeps its rule (216 of 216).
+was needed. Every clock net keeps its rule (216 of 216). make eco3-check
+timed both modes at SS, TT and FF with every limit of release 1.0 met and
+hold at FF above 10 ps.
 
-9 Sign-off configuration
-========================
+10 Sign-off configuration
+=========================
 
 Release 1.3 is signed off by signoff/lumajang_hte_eco3.toml, which
 includes the locked limits of release 1.3, equal to those of release 1.0.
@@ -265,14 +309,22 @@ The [frozen] table starts from release 1.2's final database and keeps
 ports, pins, pin order, outline, placement, base layers and the clock
 tree, and the layers V3, M4, V4, M5, V5, M6, V6 and M7. The netlist and
 the logic are left out, because the fix changes both, and M1 is left out
-for the reason of section 7. No exception is needed: no cell is added,
+for the reason of section 8. No exception is needed: no cell is added,
 removed, moved or resized, and no filler, decap or tap leaves its site.
 
 The goals hold cells added, removed, moved and resized at 0, the nets
 rerouted at 39, the count of changed nets in the connection list, and
 hold at FF at 10 ps or more, as for releases 1.1 and 1.2.
 
-10 Spares after the fix
+Run R18's trial T5 gave SIGNOFF PASS with --record (29 checks passed, the
+antenna, rebuilt, levels and faults checks not applicable). The frozen
+check passed 15 of 15 items, equivalence proved every register against
+the reference netlist, and the goals gave 0 cells added, removed, moved
+or resized and 39 nets rerouted. Wire length rose by 394 um to 355,964
+um, and leakage, clock and total power are those of release 1.2 to
+within 1 uW.
+
+11 Spares after the fix
 =======================
 
 The spare report (make eco3-report-spares) counts a spare as used once
@@ -297,7 +349,7 @@ wire loads the driver that it should shield. A further fix in the parser
 region must therefore leave that path alone or buffer it with a delay
 cell of the group next to the driver. This is listed as open.
 
-11 Change list and masks
+12 Change list and masks
 ========================
 
 make eco3-handoff writes the views of release 1.3 (GDS, LEF, Liberty at

@@ -578,23 +578,41 @@ with the release that they apply to.
        half, which is dropped and counted in DROP_FULL. No stored flit is
        corrupted. Release 1.1 closes it (section 11).
    * - Two faults in one stream (port interface, section 9.1)
-     - 1.1 and 1.2
+     - 1.1 to 1.3
      - Two wrong indices or class bits in one flit or in neighbouring flits
        can lose one credit or return one too many, never more. DROP_FRAMING
        rises in every such case, and a port reset restores the credits.
    * - Pending header after a wrong class bit (DR-26)
-     - 1.0 to 1.2
+     - 1.0 to 1.2; sector 0 in 1.3
      - A class bit that is wrong can cancel a pending first half of the
        other class, so that the straddled header leaves flagged invalid and
-       is counted in MALFORMED. No data of a stored flit changes.
+       is counted in MALFORMED. No data of a stored flit changes. Release
+       1.3 mends it for sectors 1 to 3 (section 13). In sector 0 the bit
+       starts a flit of the other class at once, as the port interface,
+       section 9.1, states.
+   * - Two headers joined after a class bit fault in sector 0 and a cut
+       (DR-41)
+     - 1.3
+     - If sector 0 of a flit carries the other class bit and the port
+       controller cuts that flit after sector 1, the first half pending
+       before it joins the second half that the next flit of its class
+       brings, and that header leaves with the other header's route and no
+       flag. Release 1.2 flags both halves. It takes two faults in one
+       flit.
+   * - Joined header counted in CHECK_FAILS (DR-43)
+     - 1.0 to 1.3
+     - A class bit fault in a sector 0 that holds a second half joins it
+       with a pending half of the other class. The abort at sector 1
+       resolves the header invalid, but a failed check of it is still
+       counted in CHECK_FAILS.
    * - Surviving mutant (Lumajang-HTE run log, section 2.8)
-     - 1.0 to 1.2
+     - 1.0 to 1.3
      - One mutant of the sign-off draw survives. It inverts clk_core at the
        clock gate of class-buffer entry 20, so that entry's flags load half a
        cycle early. They are never read in a cycle in which they load, so no
        port shows it.
    * - Less decap (spare plan, section 4)
-     - 1.2
+     - 1.2 and 1.3
      - Spares took the sites of 2,218 fillers and decaps. The decap that
        was lost was not measured.
 
@@ -721,3 +739,59 @@ the near groups. A spare input on an old net of low slack is fed from a
 spare BUFx2 beside the net's driver, so that the fix does not slow the
 net's other loads. The mapping study fitted release 1.1's change twice in
 that way (runs/runs.rst, section 2.22).
+
+13 Release 1.3
+==============
+
+Release 1.3 is release 1.2 with one functional fix made in the metal and
+via layers alone, on 20 of 1.2's spare cells (Lumajang-HTE release 1.3
+fix plan). A sector that aborts a flit because its class bit differs from
+the flit's no longer cancels a pending first half of its own class (port
+interface, section 9.3). A class bit fault in sector 1, 2 or 3 of a flit
+therefore no longer flags a straddled header of the other class, and
+MALFORMED no longer counts it. A class bit fault in sector 0 keeps the
+outcome that the port interface, section 9.1, states. The credits are
+those of release 1.1 for every stream.
+
+==========================  ================================================
+Item                        Release 1.3 against release 1.2
+==========================  ================================================
+Ports, pins, pin order      unchanged, and the LEF pins equal 1.0's (make
+                            check-handoff)
+Outline, cells, placement   unchanged: no cell added, removed, moved or
+                            resized, and every filler, decap and tap in its
+                            site
+Masks                       M1, V1, M2, V2 and M3 change; V3 to M7, the
+                            power grid among them, are those of 1.2
+Clocks, resets, budgets     unchanged, with the same constraints
+Scan chains                 unchanged; the fix uses no spare flop
+Spares                      20 used (17 logic gates and 3 BUFx2 in groups
+                            g29, g30, g31 and g36), 1,874 left
+Hold inside the block, FF   at least 10 ps, for flat timing at the top
+==========================  ================================================
+
+The figures of release 1.3 below come from its sign-off in run R18
+(runs/runs.rst, section 2.24), beside those of release 1.2 (R16, R17).
+
+=========================================  ================  ================
+Figure                                     Release 1.2       Release 1.3
+=========================================  ================  ================
+Setup at SS, func                          +88.2 ps          +42.4 ps
+Hold at SS / FF                            +20.1 / +11.45    +20.1 / +11.45
+                                           ps                ps
+Register clock pin slew at TT              23.3 ps           23.3 ps
+Cells, sign-off placement                  42,944            42,944
+Utilization                                56.58%            56.58%
+Wire length                                355,570 um        355,964 um
+Leakage power at TT                        2.6317 mW         2.6317 mW
+Power at TT, workload (estimate)           132.85 mW         132.85 mW
+Static IR drop (estimate)                  2.10%             2.10%
+=========================================  ================  ================
+
+The change list of the hand-off (lumajang_hte_changes.csv) gives every
+pin connected or cut and every net with new wiring, with the layers of
+its changed paths, for a chip ECO team that applies the fix to a chip
+database of release 1.2. The spare map of release 1.3 marks the used
+spares. The decap that release 1.2's spares took from 1.1 is still
+unmeasured, and the fix changes no decap.
+

@@ -15,7 +15,7 @@ ECO3_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,$(wild
                 $(foreach vt,LVT SLVT,$(ECO1_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
 # The fix's wires stay on M2 and M3 with V1 and V2, and the pins' vias
-# add M1 (doc/eco3.rst, section 7).
+# add M1 (doc/eco3.rst, section 8).
 ECO3_LAYERS := M2-M3
 ECO3_MASKS  := M1,V1,M2,V2,M3
 

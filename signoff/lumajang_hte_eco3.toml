@@ -127,7 +127,7 @@ workload = "+test=workload"
 # Frozen layout of release 1.2
 #----------------------------------------------------------
 # The fix moves pins of spare cells and of the four corrected registers to
-# other nets and routes only those nets (fix plan, sections 3 and 4). Every
+# other nets and routes only those nets (fix plan, sections 7 and 8). Every
 # cell, filler, decap and tap keeps its place, and the layers that the new
 # wires do not use keep every shape. The netlist and the logic change by
 # the fix itself, so they are not kept.
@@ -148,7 +148,7 @@ min = 0.010
 # No cell of 1.2 is added, removed, moved or resized. Only the nets of the
 # connection list are routed: 20 new nets driven by spares, 13 old nets
 # that feed the spares or give up a register's data pin, and 6 tie nets
-# that lose spare inputs (fix plan, section 6).
+# that lose spare inputs (fix plan, section 7).
 [[goal]]
 figure = "cells_added"
 max = 0
