@@ -121,7 +121,7 @@ eco3-handoff: eco3-changes
 	    --groups eco/eco2_groups.txt --bound-um $(ECO2_BOUND_UM) --p95-um $(ECO2_P95_UM) \
 	    --flop-bound-um $(ECO2_FLOP_BOUND_UM) --flop-p95-um $(ECO2_FLOP_P95_UM) \
 	    --used-expect $(ECO3_SPARES_USED) --out $(ECO3_DIR)/spares \
-	    --map $(ECO3_HANDOFF)/lumajang_hte_spares.csv > $(ECO3_DIR)/spare_map.log
+	    --map $(ECO3_HANDOFF)/lumajang_hte_spares.csv --release 1.3 --mark-used > $(ECO3_DIR)/spare_map.log
 
 # The mapping study of a further change of 1.1's size on the spares left
 eco3-study: $(ECO3_FLOW)/6_final.odb
