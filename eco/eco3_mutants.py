@@ -60,39 +60,45 @@ with open(parser_file) as stream:
     parser_text = stream.read()
 
 CANCEL = re.compile(r"^(  wire \[1:0\] cancel\s+= )(.*);$", re.M)
-RUN_CREDIT = "wire run_credit     = framing_drop & (sector_index == 2'd3) & ~run_aborted & ~abort_flit;"
-ORIGINAL = "({2{run_credit | full_drop}} & class_hot) | ({2{abort_flit}} & flit_hot)"
+CLASS_ABORT = "wire class_abort = abort_flit & (sector_class != flit_class);"
+ORIGINAL = "({2{(framing_drop & ~class_abort) | full_drop}} & class_hot) | ({2{abort_flit}} & flit_hot)"
 
 found = CANCEL.findall(parser_text)
 if len(found) != 1 or found[0][1] != ORIGINAL:
     give_up(f"{parser_file} does not hold the cancel wire of release 1.3 once")
-if parser_text.count(RUN_CREDIT) != 1:
-    give_up(f"{parser_file} does not hold the run_credit wire of release 1.1 once")
+if parser_text.count(CLASS_ABORT) != 1:
+    give_up(f"{parser_file} does not hold the class_abort wire of release 1.3 once")
 
-# run_credit is written out inside the cancel wire, so that a mutant of its
-# terms changes the cancellation alone and leaves the credits of release 1.1
-# as they are. Every operator has its own parentheses, so that swapping one
-# keeps the grouping of the original.
-TEMPLATE = Template("({2{((($A $o1 ($B)) $o2 ~$C) $o3 ~$D) $o4 $E}} $o5 $F) $o6 ({2{$G}} $o7 $H)")
+# class_abort is written out inside the cancel wire, so that a mutant of its
+# terms changes the cancellation alone. Every operator has its own
+# parentheses, so that swapping one keeps the grouping of the original.
+TEMPLATE = Template("({2{($A $o1 ~$K) $o3 $E}} $o4 $C) $o5 ({2{$G}} $o6 $H)")
+CLASS_TEMPLATE = Template("($D $o2 ($S $compare $F))")
 
 OPERANDS = {
     "A": ("framing_drop", 1),
-    "B": ("sector_index == 2'd3", 1),
-    "C": ("run_aborted", 1),
+    "K": ("class_abort", 1),
     "D": ("abort_flit", 1),
+    "S": ("sector_class", 1),
+    "F": ("flit_class", 1),
     "E": ("full_drop", 1),
-    "F": ("class_hot", 2),
+    "C": ("class_hot", 2),
     "G": ("abort_flit", 1),
     "H": ("flit_hot", 2),
 }
-OPERATORS = {"o1": "&", "o2": "&", "o3": "&", "o4": "|", "o5": "&", "o6": "|", "o7": "&"}
-PLACES = {"D": " in run_credit", "G": " in the abort term"}
+OPERATORS = {"o1": "&", "o2": "&", "o3": "|", "o4": "&", "o5": "|", "o6": "&"}
+PLACES = {"D": " in class_abort", "S": " in class_abort", "F": " in class_abort", "G": " in the abort term"}
+CLASS_KEYS = ("D", "S", "F", "o2", "compare")
+CLASS_TEXT = "(abort_flit & (sector_class != flit_class))"
 
 
 def expression(**changes):
     values = {key: text for key, (text, width) in OPERANDS.items()}
     values.update(OPERATORS)
+    values["compare"] = "!="
     values.update(changes)
+    if "K" not in changes:
+        values["K"] = CLASS_TEMPLATE.substitute({key: values[key] for key in CLASS_KEYS})
     return TEMPLATE.substitute(values)
 
 
@@ -108,22 +114,23 @@ for key, (text, width) in OPERANDS.items():
     low = "1'b0" if width == 1 else "2'b00"
     high = "1'b1" if width == 1 else "2'b11"
     where = PLACES.get(key, "")
-    mutants.append((f"{text} inverted{where}", expression(**{key: f"(~({text}))"}), None))
-    mutants.append((f"{text} stuck at 0{where}", expression(**{key: low}), None))
+    written = CLASS_TEXT if key == "K" else text
+    mutants.append((f"{text} inverted{where}", expression(**{key: f"(~({written}))"}), None))
+    mutants.append((f"{text} stuck at 0{where}{' (release 1.2 rule)' if key == 'K' else ''}",
+                    expression(**{key: low}), None))
     mutants.append((f"{text} stuck at 1{where}", expression(**{key: high}), None))
 
 for key, operator in OPERATORS.items():
     other = "|" if operator == "&" else "&"
     mutants.append((f"operator {key[1]} {operator} made {other}", expression(**{key: other}), None))
+mutants.append(("!= made == in class_abort", expression(compare="=="), None))
 
-for constant in ("2'd0", "2'd1", "2'd2"):
-    mutants.append((f"index 3 made {constant} in run_credit",
-                    expression(B=f"sector_index == {constant}"), None))
-
-mutants.append(("release 1.1 term framing_drop in place of run_credit",
-                "({2{framing_drop | full_drop}} & class_hot) | ({2{abort_flit}} & flit_hot)", None))
-mutants.append(("class_hot and flit_hot swapped", expression(F="flit_hot", H="class_hot"), None))
-mutants.append(("flit_hot in place of class_hot", expression(F="flit_hot"), None))
+mutants.append(("run_credit for framing_drop & ~class_abort (withdrawn rule)",
+                "({2{run_credit | full_drop}} & class_hot) | ({2{abort_flit}} & flit_hot)", None))
+mutants.append(("class_deferred in place of class_abort", expression(K="class_deferred"), None))
+mutants.append(("abort_stored in place of abort_flit in class_abort", expression(D="abort_stored"), None))
+mutants.append(("class_hot and flit_hot swapped", expression(C="flit_hot", H="class_hot"), None))
+mutants.append(("flit_hot in place of class_hot", expression(C="flit_hot"), None))
 mutants.append(("class_hot in place of flit_hot", expression(H="class_hot"), None))
 
 # abort_flit and abort_stored differ only at the abort of a flit dropped

@@ -2,7 +2,7 @@
 #==========================================================
 # eco3_mutants_noop.sh : a mutant that changes nothing must survive
 #==========================================================
-# expect: 1 of 1 mutants survived: run_credit written out
+# expect: 1 of 1 mutants survived: class_abort written out
 # The written-out cancel wire with no operand changed is the original
 # function, so the script must report it as a survivor.
 if [ -z "$SIM_FLAGS" ]; then
@@ -11,4 +11,4 @@ if [ -z "$SIM_FLAGS" ]; then
 fi
 exec ${PYTHON_EXE:-python3} eco/eco3_mutants.py --src ${ECO3_SRC:-build/eco3/src} \
     --out build/eco3/checks/cases/eco3_mutants_noop --jobs 2 --flags "$SIM_FLAGS" \
-    --mutant "run_credit written out=({2{(((framing_drop & (sector_index == 2'd3)) & ~run_aborted) & ~abort_flit) | full_drop}} & class_hot) | ({2{abort_flit}} & flit_hot)"
+    --mutant "class_abort written out=({2{(framing_drop & ~(abort_flit & (sector_class != flit_class))) | full_drop}} & class_hot) | ({2{abort_flit}} & flit_hot)"
