@@ -428,7 +428,9 @@ closed by release 1.3 for a class bit fault in sectors 1 to 3.
        the DR-26 stream fails the model on 1.3 and passes on 1.2.
      - low
      - The release 1.3 bench (eco/eco3_tb.patch) models the 1.3 rule and
-       runs the DR-26 stream for sectors 0 to 3 in both classes.
+       runs the DR-26 stream for sectors 0 to 3 in both classes, a class
+       bit fault in a flit sent into a full half, and four two-fault
+       cases beside a pending half.
      - make eco3-sim, make eco3-sim-old
    * - DR-26 (closed for sectors 1 to 3)
      - See DR-26 above.

@@ -11,8 +11,9 @@ finding DR-26 for a class bit fault in sector 1, 2 or 3 of a flit. Every
 cell of release 1.2 keeps its place and size, and only connections and
 the wires of the changed nets change.
 
-The fix changes which class a dropped run cancels (Lumajang-HTE port
-interface, section 9.3). The credit rule of release 1.1 (section 9.1) is
+The fix exempts the sector that aborts a flit by a class change from the
+cancelling of pending first halves (Lumajang-HTE port interface, section
+9.3). The credit rule of release 1.1 (section 9.1) is
 not changed, and neither is any port.
 
 2 The failing case
@@ -127,12 +128,20 @@ enumeration, the bench of the 1.3 copy and a design review.
 - The bench of the 1.3 copy (eco/eco3_tb.patch) models the 1.3 rule from
   the port interface and runs the DR-26 stream with sector 0, 1, 2 or 3
   flipped, beside a pending half of either class, and a class bit flipped
-  in a flit sent into a full half. All nine bench runs pass on the 1.3
-  copy. On release 1.2's function (make eco3-sim-old) exactly the seven
-  cases whose outcome the rule changes fail, the six DR-26 cases of
-  sectors 1 to 3 among them, and every other case passes.
-- The mutants of the changed expression (make eco3-mutants) are each
-  built in their own copy and run on every bench run.
+  in a flit sent into a full half. Four two-fault cases beside a pending
+  half check what the rule decides with two faults, the input of DR-40
+  among them. All nine bench runs pass on the 1.3 copy. On release 1.2's
+  function (make eco3-sim-old) exactly the seven cases whose outcome the
+  rule changes fail, the six DR-26 cases of sectors 1 to 3 among them, and
+  every other case passes.
+- Of 41 mutants of the changed expression (make eco3-mutants, each built
+  in its own copy and run on every bench run, 36.6 min), 40 are killed.
+  The one left puts abort_stored in place of abort_flit in the abort term,
+  which is equivalent because an aborted flit that is dropped as full has
+  no pending half or open join of its class, as the script states. The
+  full-half case was added because that mutant in the class-abort term
+  survived without it. The withdrawn rule, restored as a mutant, fails the
+  two-fault cases.
 - The review of the rule against the requirements, the plan, the port
   interface and this plan found DR-41 to DR-44, each with a failing case
   under tests/cases/review13 (Lumajang-HTE design review). DR-41 is a new
