@@ -348,7 +348,7 @@ within 33.0 um of a free spare flop. No region lost its reach.
 The mapping study (make eco3-study) fitted release 1.1's change once more
 onto the free spares of release 1.3. The fit itself times well, +166.6 ps
 of setup at SS and +50.8 ps of hold at FF through the spares, but it takes
-the design's worst setup at SS from +41.2 ps to -9.6 ps, so the study
+the design's worst setup at SS from +42.4 ps to -8.3 ps, so the study
 fails. Two of its spare inputs join nets on the path that release 1.3 now
 makes the worst, the ingress sideband register u_ingress.side[9] among
 them. The study isolates such nets with a spare BUFx2 beside the driver,

@@ -11,13 +11,14 @@ port controller under their own credits. An AXI4-Lite slave on clk_cfg
 built with `LANES = 4` on ASAP7 with a seven-metal stack (no M8 or M9), with
 twenty FakeRAM macros.
 
-![Routed layout of release 1.2 (run R17), written by flow/abstract.tcl](doc/images/routed_1.2.png)
+![Routed layout of release 1.3 (run R18), written by flow/abstract.tcl. The fix is 39 nets on M2 and M3 in the parser region, too small to show at this scale.](doc/images/routed_1.3.png)
 
 The specification is doc/interface.rst (ports, registers, conflicts) and
 doc/plan.rst (pipeline, clocking, floorplan, grid, budgets). Release 1.1
 is a functional ECO on release 1.0's layout, planned in doc/eco1.rst.
 Release 1.2 adds spare cells to release 1.1's layout, planned in
-doc/eco2.rst.
+doc/eco2.rst. Release 1.3 is a metal-only fix on 1.2's spare cells,
+planned in doc/eco3.rst.
 Chip integration reads doc/integration.rst. The review table is
 doc/design_review.rst, the protocol models are described in doc/model.rst,
 and runs/runs.rst records the runs.
@@ -29,6 +30,7 @@ and runs/runs.rst records the runs.
 | 1.0 | 59a0346 | R12: SIGNOFF PASS with `--record`, then `--release` (16 of 16 figures matched). R14: a clean clone of 47275bc, which adds only the locked ECO limits, built from synthesis and gave SIGNOFF PASS with `--release`. R15 and R17 signed it off again beside 1.1 and 1.2. |
 | 1.1 | 9bce391 | R15: the ECO of 1.1 on R14's build of 1.0, SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) on commit 813c3a4. R17 built it again from synthesis with the same figures. |
 | 1.2 | c790edc | R16: the spare stage on R15's build of 1.1, SIGNOFF PASS with `--record` (commit 8bc4441). R17: one build of commit f44cf75 from synthesis in a clean clone, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`: SIGNOFF PASS on all three releases, record 16 of 16 each, every own check passed, exit 0 in 3 h 39 min |
+| 1.3 | not yet released | R18: the fix stage on the development build of 1.2 (R16's, equal to R17's), trial T5: SIGNOFF PASS with `--record` (commit c3cb2b6), 29 checks passed, goals 8 of 8. R19, the release run of all four releases from one commit (4f52f39) in a clean clone, was started and had not ended when this README was written. |
 
 Release 1.1 is commit 9bce391, which changes no input of the build after
 813c3a4, which R15 built. It adds the routed picture of 1.1 and the
@@ -36,6 +38,14 @@ documents. Release 1.1 returns exactly one ingress credit for each flit sent aft
 single wrong sector index or class bit, and after one flit cut short by
 the port controller (port interface, section 9.1). It closes DR-17, the
 extra credit of release 1.0. No port, pin, clock or budget changes.
+
+Release 1.3 mends DR-26 for a class bit fault in sector 1, 2 or 3: the
+sector that aborts a flit by a class change no longer cancels a pending
+first half of its own class (port interface, section 9.3). It is made on
+20 of release 1.2's spare cells, with no cell added, removed, moved or
+resized, and changes five masks (M1, V1, M2, V2, M3). The credits, the
+ports, the pins and the constraints are those of 1.2. `make handoff`
+also writes its change list (build/eco3/handoff/lumajang_hte_changes.csv).
 
 Release 1.2 is commit c790edc, which changes no input of the build after
 f44cf75, which R17 built. Later commits than f44cf75 change the mapping
@@ -49,10 +59,9 @@ chip ECO team needs (build/eco2/handoff/lumajang_hte_spares.csv).
 
 ## Status
 
-The three releases are signed off at the same targets, which the lock
-holds (signoff/lumajang_hte.limits.toml, signoff/lumajang_hte_eco1.limits.toml
-and signoff/lumajang_hte_eco2.limits.toml, equal but for their title).
-signoff/pending is empty.
+The four releases are signed off at the same targets, which the lock
+holds (signoff/lumajang_hte.limits.toml and the three ECO limits files,
+equal but for their title). signoff/pending is empty.
 
 Release 1.0's RTL, constraints and flow scripts are frozen, and `make
 signoff` builds it from synthesis. Release 1.1 is the RTL and bench
@@ -65,9 +74,17 @@ register beside it, and routes only the tie nets and those leaves. Each
 ECO has its own sign-off configuration, whose [frozen] table holds the
 layout to its start. For 1.2 it keeps ports, pins, pin order, outline,
 placement, netlist, logic and clock tree, with only the spare and tie
-cells excepted.
+cells excepted. Release 1.3 is a third stage on 1.2's routed database: it
+writes the fix as a correction of the four changed registers' old data
+nets, maps it onto 20 free spares, moves only pins, and routes only the 39
+changed nets on M2 and M3 while every other wire is held. Its [frozen]
+table keeps ports, pins, pin order, outline, placement, base layers, clock
+tree and the layers V3 to M7, with no exception. The three ECO releases
+share one set of make rules (mk/eco.mk).
 
-R17 is one build of commit f44cf75 from synthesis in a clean clone. `make
+Releases 1.0 to 1.2's figures below come from R17, and release 1.3's from
+R18 (runs/runs.rst, section 2.24), a build of 1.3 on the development build
+of 1.2, not yet from a clean clone. R17 is one build of commit f44cf75 from synthesis in a clean clone. `make
 signoff THREADS=8 SIGNOFF_FLAGS=--release` built releases 1.0, 1.1 and 1.2
 and their views, gave SIGNOFF PASS on the three configurations with 16 of
 16 recorded figures matched for each, passed every own check and failing
@@ -75,33 +92,35 @@ case on every layout and exited with status 0 after 3 hours 39 minutes
 (runs/runs.rst, section 2.23). Its figures equal those of R14 (1.0), R15
 (1.1) and R16 (1.2) to the last digit, and the table below gives them.
 
-| Target | Limit | Release 1.0 (R12, R14, R17) | Release 1.1 (R15, R17) | Release 1.2 (R16, R17) | By |
-|---|---|---|---|---|---|
-| Throughput | at least 544 Gb/s | 544 Gb/s | 544 Gb/s | 544 Gb/s | sign-off bench |
-| Bench, coverage, mutants | every run; 90% lines and branches | 13 of 13; 99.4% lines, 98.1% branches; mutants 96.7% (1 survivor) | the same | the same | sign-off |
-| Setup at SS, func | at least 0 | +85.9 ps | +86.2 ps | +88.2 ps | sign-off |
-| Hold at SS and FF | at least 0 (1.1 and 1.2 goal: 10 ps at FF) | +19.6 ps, +5.4 ps | +19.6 ps, +11.65 ps | +20.1 ps, +11.45 ps | sign-off |
-| Latency, pins to class buffer | at most 9 cycles | 8 edges, 1,600 sectors | 8 edges, 1,600 sectors | as 1.1 (same RTL) | check-latency |
-| Control outputs after reset | never unknown | 14 bits known | 14 bits known | as 1.1 (same RTL) | check-xprop (Icarus) |
-| Register clock pin slew at TT | at most 60 ps | 20.7 ps | 20.8 ps | 23.3 ps | sign-off |
-| Port registers to clock mean, SS | within 47.05 ps (func), 500 ps (shift) | 37.4 ps, 42.4 ps | 37.3 ps, 42.3 ps | 37.4 ps, 42.4 ps | sign-off |
-| Outline | die at most 29,341.3 um2 | 29,341.2 um2, 55.82% final | 29,341.2 um2, 55.84% final | 29,341.2 um2, 56.58% final | sign-off |
-| Static IR drop | 3% per rail | 2.10% (estimate) | 2.10% (estimate) | 2.10% (estimate) | sign-off |
-| Power at TT, workload | none | 132.8 mW (estimate) | 132.8 mW (estimate) | 132.85 mW (estimate) | sign-off |
-| Routing, DRC, LVS | no violation | 0, 0 judged markers, pass | 0, 0 judged markers, pass | 0, 0 judged markers, pass | sign-off |
-| Scan | every chain flushes | 16 chains, 442 to 443 flops | 16 chains, chain 3 of 444 flops | as 1.1, spare flops on no chain | check-scan |
-| Frozen against the start | as the configuration keeps | n/a | 141 cells added, 62 removed, 0 moved or resized, 661 nets rerouted | 2,006 cells added, 0 removed, moved or resized, 477 nets rerouted | sign-off frozen and goals |
-| Spares | spare plan, sections 3 and 4 | none | none | 56 groups; every register and gate within 28 um of each logic spare type (worst 22.8 um), every register within 36 um of a spare flop (worst 33.0 um) | report-spares |
-| Hand-off views | read as delivered | pass | pass, LEF pins equal to 1.0's | pass, LEF pins equal to 1.0's, spare map of 2,006 cells | check-handoff |
+| Target | Limit | Release 1.0 (R12, R14, R17) | Release 1.1 (R15, R17) | Release 1.2 (R16, R17) | Release 1.3 (R18) | By |
+|---|---|---|---|---|---|---|
+| Throughput | at least 544 Gb/s | 544 Gb/s | 544 Gb/s | 544 Gb/s | 544 Gb/s | sign-off bench |
+| Bench, coverage, mutants | every run; 90% lines and branches | 13 of 13; 99.4% lines, 98.1% branches; mutants 96.7% (1 survivor) | the same | the same | 13 of 13 with the 1.3 bench; 99.4% lines, 98.1% branches; mutants 96.7% (1 survivor) | sign-off |
+| Setup at SS, func | at least 0 | +85.9 ps | +86.2 ps | +88.2 ps | +42.4 ps | sign-off |
+| Hold at SS and FF | at least 0 (1.1 to 1.3 goal: 10 ps at FF) | +19.6 ps, +5.4 ps | +19.6 ps, +11.65 ps | +20.1 ps, +11.45 ps | +20.1 ps, +11.45 ps | sign-off |
+| Latency, pins to class buffer | at most 9 cycles | 8 edges, 1,600 sectors | 8 edges, 1,600 sectors | as 1.1 (same RTL) | 8 edges, 1,600 sectors | check-latency |
+| Control outputs after reset | never unknown | 14 bits known | 14 bits known | as 1.1 (same RTL) | 14 bits known | check-xprop (Icarus) |
+| Register clock pin slew at TT | at most 60 ps | 20.7 ps | 20.8 ps | 23.3 ps | 23.3 ps | sign-off |
+| Port registers to clock mean, SS | within 47.05 ps (func), 500 ps (shift) | 37.4 ps, 42.4 ps | 37.3 ps, 42.3 ps | 37.4 ps, 42.4 ps | as 1.2 (same clock tree) | sign-off |
+| Outline | die at most 29,341.3 um2 | 29,341.2 um2, 55.82% final | 29,341.2 um2, 55.84% final | 29,341.2 um2, 56.58% final | 29,341.2 um2, 56.58% final | sign-off |
+| Static IR drop | 3% per rail | 2.10% (estimate) | 2.10% (estimate) | 2.10% (estimate) | 2.10% (estimate) | sign-off |
+| Power at TT, workload | none | 132.8 mW (estimate) | 132.8 mW (estimate) | 132.85 mW (estimate) | 132.85 mW (estimate) | sign-off |
+| Routing, DRC, LVS | no violation | 0, 0 judged markers, pass | 0, 0 judged markers, pass | 0, 0 judged markers, pass | 0, 0 judged markers, pass | sign-off |
+| Scan | every chain flushes | 16 chains, 442 to 443 flops | 16 chains, chain 3 of 444 flops | as 1.1, spare flops on no chain | 16 chains of up to 444 flops, as 1.2; the fix uses no spare flop | check-scan |
+| Frozen against the start | as the configuration keeps | n/a | 141 cells added, 62 removed, 0 moved or resized, 661 nets rerouted | 2,006 cells added, 0 removed, moved or resized, 477 nets rerouted | 0 cells added, removed, moved or resized, 39 nets rerouted, V3 to M7 unchanged | sign-off frozen and goals |
+| Spares | spare plan, sections 3 and 4 | none | none | 56 groups; every register and gate within 28 um of each logic spare type (worst 22.8 um), every register within 36 um of a spare flop (worst 33.0 um) | 20 used; every register and gate within 28 um of each free logic type (worst 25.7 um), every register within 36 um of a free spare flop (worst 33.0 um) | report-spares |
+| Hand-off views | read as delivered | pass | pass, LEF pins equal to 1.0's | pass, LEF pins equal to 1.0's, spare map of 2,006 cells | pass, LEF pins equal to 1.0's, spare map with 20 used spares, change list of 39 nets on five masks | check-handoff |
 
 The stages give the slacks they expected beside those measured after
 routing. The 1.2 stage expects 1.1's figures, since it reads 1.1's SPEF,
-which leaves the new tie and clock wires out (DR-39).
+which leaves the new tie and clock wires out (DR-39). The 1.3 stage times
+its new nets from a SPEF merged with their placement estimate, and its
+expect line is that of the paths through the spares.
 
-| Slack | 1.0 | 1.1 expected | 1.1 routed | 1.1 sign-off | 1.2 expected | 1.2 routed | 1.2 sign-off |
-|---|---|---|---|---|---|---|---|
-| Setup at SS | +85.9 ps | +97.4 ps | +86.2 ps | +86.2 ps | +86.2 ps | +88.2 ps | +88.2 ps |
-| Hold at FF | +5.4 ps | +12.0 ps | +11.7 ps | +11.65 ps | +11.7 ps | +11.5 ps | +11.45 ps |
+| Slack | 1.0 | 1.1 expected | 1.1 routed | 1.1 sign-off | 1.2 expected | 1.2 routed | 1.2 sign-off | 1.3 expected | 1.3 routed | 1.3 sign-off |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Setup at SS | +85.9 ps | +97.4 ps | +86.2 ps | +86.2 ps | +86.2 ps | +88.2 ps | +88.2 ps | +63.9 ps | +42.4 ps | +42.4 ps |
+| Hold at FF | +5.4 ps | +12.0 ps | +11.7 ps | +11.65 ps | +11.7 ps | +11.5 ps | +11.45 ps | +38.7 ps (spares) | +11.5 ps | +11.45 ps |
 
 ## Open items and weaknesses
 
@@ -110,14 +129,38 @@ which leaves the new tie and clock wires out (DR-39).
   +26.4 ps setup at SS and +47.7 ps hold at FF, design-wide too. It needed
   four rounds of the assignment, and a fix must feed spare inputs on old
   nets of low slack from a spare BUFx2 beside the driver. Each group holds
-  one BUFx2, and the two fits took 15 of 56. The study's failure when no
-  buffer is free was not seen on a bad input, and its timing rests on
-  placement estimates of the changed nets.
-- DR-26: a single wrong class bit can cancel a pending first half of the
-  other class, so that a straddled header leaves flagged invalid and is
-  counted in MALFORMED. Release 1.0 does the same, and no stored data
-  changes. It stays open in 1.1 and 1.2, since sector 0's class decides at
-  once whether the half is an orphan.
+  one BUFx2, and the two fits took 15 of 56. Its timing rests on placement
+  estimates of the changed nets. Its failure when no buffer is free is now
+  seen on a bad input (tests/cases/eco2_study_no_buffer.sh).
+- Release 1.3's release run R19 (one build of commit 4f52f39 from
+  synthesis in a clean clone, `make signoff THREADS=8
+  SIGNOFF_FLAGS=--release`, the four releases) was started and had not
+  ended when these documents were written. Release 1.3's figures come from
+  R18, a build of 1.3 on the development build of 1.2, so 1.3 is not yet
+  released, and the four-release schedule of `make signoff` has not yet
+  run from a clean clone.
+- DR-41 (high, new in 1.3): a class bit fault in sector 0 of a flit that
+  the port controller also cuts after sector 1 joins two headers, and that
+  header leaves with the other's route and no flag. Release 1.2 flags it.
+  The fault enumeration finds 18 such two-fault cases, and `make
+  framing-faults` fails on them by its regression guard, as does the review
+  case tests/cases/review13/sector0_flip_cut_misroutes. The mend needs the
+  cancelling of that sector's class when its run ends without an index 3
+  sector, which changes the pending half that a starting flit sees and so
+  more registers than this fix corrects.
+- DR-26 stays open for a class bit fault in sector 0, which starts a flit
+  of the other class at once (port interface, section 9.1). DR-42 and
+  DR-43: such a sector 0 that holds a second half joins it before the
+  framing error shows, so MALFORMED counts one, and a failed check of the
+  joined header counts in CHECK_FAILS. Releases 1.0 to 1.3 behave the
+  same, and the review cases of tests/cases/review13 fail on them.
+- The mapping study on release 1.3's layout (make eco3-study) fails: a
+  further change of 1.1's size fits through the free spares (+166.6 ps
+  setup, +50.8 ps hold through them), but it takes the design's worst
+  setup to -8.3 ps (R18, T5), because its isolating buffer for the ingress sideband
+  net lies 16 um from the driver, the near buffers being used by 1.3.
+- M1 is not frozen in release 1.3: every connected pin's V1 via has an M1
+  enclosure outside the pin, so the fix changes five masks.
 - The bound on the spare flop's reach at the 95th percentile was first
   22 um, with no derivation, and R16 measured 22.19 um. It is now 24 um,
   derived from the delay of a fix in the spare plan, section 4. The stage
@@ -146,14 +189,13 @@ which leaves the new tie and clock wires out (DR-39).
   below sign-off (+349.284 ps against +351.793 ps), because it keeps the
   reference register chosen at SS. Every other slack equals sign-off's.
   That of release 1.2 reads it 0.5 ps above (+351.461 ps against +350.97
-  ps).
+  ps), and that of release 1.3 0.3 ps below (+351.493 ps against +351.772
+  ps, R18).
 - One mutant of each sign-off draw survives: clk_core inverted at the clock
   gate of class-buffer entry 20, whose flags are never read in a cycle in
   which they load, so no port shows it. The R13 trial's draw for 1.1 also
   left 'first_entry == e' stuck at 1 for entry 32. The 1.1 bench now has a
   case that fails on that mutant, and R15's draw left only the first.
-- mk/eco2.mk repeats the view and check rules of mk/eco1.mk with other
-  folders, as the duplicates tool shows.
 - The duplicates tool finds steps of flow/eco.tcl (spacer, legalization,
   net clearing, routing and final views) and flow/grt.tcl's design read
   copied into eco/eco1_common.tcl, eco1_route.tcl and eco1_final.tcl. The
@@ -173,33 +215,40 @@ which leaves the new tie and clock wires out (DR-39).
 
 The test command is `make ci` (what .ci/run calls): the sign-off command's
 lock, design, bench, coverage and mutants checks of release 1.0, its lock,
-design and bench checks of releases 1.1 and 1.2 on the patched copy, the latency
-and four-state reset checks, synthesis through placement and scan
-stitching, `signoff run --early` on the placed database, the floorplan
-check and its failing cases. It passed on a clean clone of f44cf75 in 13
-minutes (803 s).
+design and bench checks of releases 1.1, 1.2 and 1.3 on the patched copies,
+the latency and four-state reset checks, synthesis through placement and
+scan stitching, `signoff run --early` on the placed database, the
+floorplan check and its failing cases. It passed on a clean clone of 8d059b5 in 13 minutes (755 s).
 
 `make signoff` builds release 1.0 to GDS and the hand-off views, then the
-ECO of 1.1, the spare stage of 1.2 and their views, runs the sign-off
-command on the three configurations side by side, and then the project's
-own checks and failing cases on every layout: scan flush on the final
-netlist, Vt mix, strap track share, GDS layer scan, clock slew and
-balance, the scan enable report, the hand-off checks and the integration
-report, and for 1.2 the timing of both modes at SS, TT and FF (make
-eco2-check) and the spare report (make eco2-report-spares). A release run is `make signoff
-SIGNOFF_FLAGS=--release`, which compares the figures with runs/signoff.csv
-(written by runs with `--record`).
+ECO of 1.1, the spare stage of 1.2, the fix stage of 1.3 and their views.
+Each release's sign-off (at `-j 3`) and own checks start as soon as its
+views exist, while the next release builds at eight threads, and every
+failed check or step not run is listed at the end with exit status 1. The
+own checks cover scan flush on the final netlist, Vt mix, strap track
+share, GDS layer scan, clock slew and balance, the scan enable report, the
+hand-off checks and the integration report, and for 1.2 and 1.3 the timing
+of both modes at SS, TT and FF (make eco2-check, make eco3-check) and the
+spare report, and for 1.3 the route and change-list cases and the 1.3
+bench on 1.2's function (make eco3-sim-old). A release run is `make
+signoff SIGNOFF_FLAGS=--release`, which compares the figures with
+runs/signoff.csv (written by runs with `--record`). `make signoff-run`
+does the same on layouts that are built.
 
-`make handoff` writes build/handoff/ (1.0), build/eco1/handoff/ (1.1) and
-build/eco2/handoff/ (1.2, with the spare map lumajang_hte_spares.csv):
-GDS, LEF abstract, Liberty at SS, TT and FF, the final netlist, SPEF, both
-SDC modes with resolved port delays, the seven-metal technology LEF and its
-set-up script. `make check-handoff` reads them back, and compares the LEF
-pins of 1.1 and 1.2 with 1.0's. `make eco1-src`, `make eco1-synth`, `make eco1` and
-`make eco1-sim` make the patched copy, its reference netlist, the ECO
-layout and the copy's bench runs. `make eco2` builds the spare layout,
-and `make eco2-study` runs the mapping study of a fix on the spares. `make model` runs the Murphi models,
-including the 1.1 framing rule (outside CI).
+`make handoff` writes build/handoff/ (1.0), build/eco1/handoff/ (1.1),
+build/eco2/handoff/ (1.2, with the spare map lumajang_hte_spares.csv) and
+build/eco3/handoff/ (1.3, with the spare map and the change list
+lumajang_hte_changes.csv): GDS, LEF abstract, Liberty at SS, TT and FF,
+the final netlist, SPEF, both SDC modes with resolved port delays, the
+seven-metal technology LEF and its set-up script. `make check-handoff`
+reads them back, and compares the LEF pins of 1.1 to 1.3 with 1.0's. `make
+eco1-src`, `make eco1-synth`, `make eco1` and `make eco1-sim` make the
+patched copy, its reference netlist, the ECO layout and the copy's bench
+runs, and the eco2 and eco3 targets do the same for 1.2 and 1.3. `make
+eco2-study` and `make eco3-study` run the mapping study of a further fix
+on the spares, `make eco3-mutants` the mutants of the 1.3 change (about
+40 minutes), `make model` the Murphi models and `make framing-faults` the
+fault enumeration of the framing rules (all outside CI).
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
 yosys with read_slang, openroad and sta, Verilator 5, Icarus Verilog,
