@@ -345,18 +345,26 @@ gate still within 28 um of a free spare of each logic type (the BUFx2 is
 the farthest, 25.7 um worst and 17.6 um at the 95th percentile) and
 within 33.0 um of a free spare flop. No region lost its reach.
 
-The mapping study (make eco3-study) fitted release 1.1's change once more
-onto the free spares of release 1.3. The fit itself times well, +166.6 ps
-of setup at SS and +50.8 ps of hold at FF through the spares, but it takes
-the design's worst setup at SS from +42.4 ps to -8.3 ps, so the study
-fails. Two of its spare inputs join nets on the path that release 1.3 now
+The mapping study (make eco3-study) fits release 1.1's change once more
+onto the free spares of release 1.3. The first attempt timed well through
+the spares, +166.6 ps of setup at SS and +50.8 ps of hold at FF, but took
+the design's worst setup at SS from +42.4 ps to -8.3 ps (run R18, trial
+T5). Two of its spare inputs join nets on the path that release 1.3 now
 makes the worst, the ingress sideband register u_ingress.side[9] among
 them. The study isolates such nets with a spare BUFx2 beside the driver,
 but the buffers of groups g29 to g31 next to the parser are taken by the
 fix, and the nearest free one (g34) lies 16 um from the driver, so its
-wire loads the driver that it should shield. A further fix in the parser
-region must therefore leave that path alone or buffer it with a delay
-cell of the group next to the driver. This is listed as open.
+wire loads the driver that it should shield.
+
+The study may now isolate such a net with a spare HB1 where one stands
+nearer the driver than any free BUFx2 (--isolate-with-delay-cells, which
+make eco3-study sets). The HB1 adds delay only to the spare inputs behind
+it, which have slack to spare. In the second attempt, HB1 cells of g29,
+g30, g31, g36 and g26 isolated five nets, and the fit passed with the
+same slack through the spares and the design's worst setup at +15.2 ps
+at SS, hold +11.5 ps at FF. A further change of release 1.1's size
+therefore still fits once. Release 1.2's study runs without the option,
+and its figures are unchanged.
 
 12 Change list and masks
 ========================

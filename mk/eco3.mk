@@ -126,7 +126,8 @@ eco3-handoff: eco3-changes
 # The mapping study of a further change of 1.1's size on the spares left
 eco3-study: $(ECO3_FLOW)/6_final.odb
 	TECH_LEF=$(BACKEND_LEF) $(PYTHON_EXE) eco/eco2_study.py $(ECO1_FLOW)/edits.tcl \
-	    $(ECO3_FLOW)/6_final.odb $(ECO3_FLOW)/6_final.spef $(ECO3_DIR)/study $(THREADS) --fits 1
+	    $(ECO3_FLOW)/6_final.odb $(ECO3_FLOW)/6_final.spef $(ECO3_DIR)/study $(THREADS) --fits 1 \
+	    --isolate-with-delay-cells
 
 # Bad inputs of the route, splice and change-list checks
 eco3-cases: $(ECO3_FLOW)/6_final.def

@@ -154,11 +154,13 @@ expect line is that of the paths through the spares.
   framing error shows, so MALFORMED counts one, and a failed check of the
   joined header counts in CHECK_FAILS. Releases 1.0 to 1.3 behave the
   same, and the review cases of tests/cases/review13 fail on them.
-- The mapping study on release 1.3's layout (make eco3-study) fails: a
-  further change of 1.1's size fits through the free spares (+166.6 ps
-  setup, +50.8 ps hold through them), but it takes the design's worst
-  setup to -8.3 ps (R18, T5), because its isolating buffer for the ingress sideband
-  net lies 16 um from the driver, the near buffers being used by 1.3.
+- The mapping study on release 1.3's layout (make eco3-study) first
+  failed: a further change of 1.1's size fit through the free spares, but
+  took the design's worst setup to -8.3 ps (R18, T5), because its
+  isolating buffer for the ingress sideband net lay 16 um from the driver,
+  the near buffers being used by 1.3. With spare HB1 cells allowed as
+  isolating cells it passes (design setup +15.2 ps at SS), so the margin
+  for a further fix in the parser region is thin.
 - M1 is not frozen in release 1.3: every connected pin's V1 via has an M1
   enclosure outside the pin, so the fix changes five masks.
 - The bound on the spare flop's reach at the 95th percentile was first
