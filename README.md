@@ -138,7 +138,12 @@ expect line is that of the paths through the spares.
   ended when these documents were written. Release 1.3's figures come from
   R18, a build of 1.3 on the development build of 1.2, so 1.3 is not yet
   released, and the four-release schedule of `make signoff` has not yet
-  run from a clean clone.
+  run from a clean clone. Commits after 4f52f39 add the used-spare column
+  of the 1.3 spare map and the study's HB1 isolation, and change
+  documents. The study script is an input of the 1.3 mapping step, which
+  R18 ran again with it and got the same connection list, so the layout
+  and sign-off do not change, but a release run of the final commit is
+  still to be made.
 - DR-41 (high, new in 1.3): a class bit fault in sector 0 of a flit that
   the port controller also cuts after sector 1 joins two headers, and that
   header leaves with the other's route and no flag. Release 1.2 flags it.
