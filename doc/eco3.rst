@@ -13,8 +13,8 @@ the wires of the changed nets change.
 
 The fix exempts the sector that aborts a flit by a class change from the
 cancelling of pending first halves (Lumajang-HTE port interface, section
-9.3). The credit rule of release 1.1 (section 9.1) is
-not changed, and neither is any port.
+9.3). The credit rule of release 1.1 (section 9.1) is not changed, and
+neither is any port.
 
 2 The failing case
 ==================
@@ -68,9 +68,9 @@ Release 1.3 therefore takes its class out of the cancelling:
   of its class, as before.
 
 Worked through the failing case, the flipped sector of A aborts A and
-cancels nothing. A's other sectors carry the request class, and the
-request half that A's sector 0 joined is already resolved, so they cancel
-nothing that is pending. R1's first half stays pending, and R2's second
+cancels nothing. A's other sectors carry the request class, and no
+request half is pending once A's sector 0 has been taken, so they cancel
+nothing. R1's first half stays pending, and R2's second
 half joins it. The credits are those of release 1.1 in every case, since
 the credit logic is not touched.
 
@@ -176,7 +176,7 @@ a small cone. The four corrected pins are then simulated against the
 reference netlist of 1.3 and must agree on every pattern. The equivalence
 check of sign-off proves the result.
 
-The table below gives the two attempts that mapped and timed (run R18).
+The table below gives the three attempts that mapped and timed (run R18).
 The setup and hold figures are those of the worst path through the
 spares, at SS and FF, with the new nets estimated from placement.
 
