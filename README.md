@@ -59,9 +59,12 @@ chip ECO team needs (build/eco2/handoff/lumajang_hte_spares.csv).
 
 ## Status
 
-The four releases are signed off at the same targets, which the lock
-holds (signoff/lumajang_hte.limits.toml and the three ECO limits files,
-equal but for their title). signoff/pending is empty.
+Releases 1.0 to 1.2 are released. Release 1.3 has SIGNOFF PASS on the
+development build (R18) and is not yet released, since its release run
+from a clean clone has not ended. All four are signed off at the same
+targets, which the lock holds (signoff/lumajang_hte.limits.toml and the
+three ECO limits files, equal but for their title). signoff/pending is
+empty.
 
 Release 1.0's RTL, constraints and flow scripts are frozen, and `make
 signoff` builds it from synthesis. Release 1.1 is the RTL and bench
