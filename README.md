@@ -206,6 +206,9 @@ expect line is that of the paths through the spares.
   which they load, so no port shows it. The R13 trial's draw for 1.1 also
   left 'first_entry == e' stuck at 1 for entry 32. The 1.1 bench now has a
   case that fails on that mutant, and R15's draw left only the first.
+- The duplicates tool finds the review bench of tests/cases/review13
+  copied in part from the testbench, the two route cases of 1.3 alike, and
+  the same few lines of error handling in the new scripts.
 - The duplicates tool finds steps of flow/eco.tcl (spacer, legalization,
   net clearing, routing and final views) and flow/grt.tcl's design read
   copied into eco/eco1_common.tcl, eco1_route.tcl and eco1_final.tcl. The
