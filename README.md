@@ -231,7 +231,7 @@ lock, design, bench, coverage and mutants checks of release 1.0, its lock,
 design and bench checks of releases 1.1, 1.2 and 1.3 on the patched copies,
 the latency and four-state reset checks, synthesis through placement and
 scan stitching, `signoff run --early` on the placed database, the
-floorplan check and its failing cases. It passed on a clean clone of 8d059b5 in 13 minutes (755 s).
+floorplan check and its failing cases. It passed on a clean clone of 09ff514 in 14 minutes (866 s), and on 8d059b5 in 755 s.
 
 `make signoff` builds release 1.0 to GDS and the hand-off views, then the
 ECO of 1.1, the spare stage of 1.2, the fix stage of 1.3 and their views.
