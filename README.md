@@ -30,7 +30,7 @@ and runs/runs.rst records the runs.
 | 1.0 | 59a0346 | R12: SIGNOFF PASS with `--record`, then `--release` (16 of 16 figures matched). R14: a clean clone of 47275bc, which adds only the locked ECO limits, built from synthesis and gave SIGNOFF PASS with `--release`. R15 and R17 signed it off again beside 1.1 and 1.2. |
 | 1.1 | 9bce391 | R15: the ECO of 1.1 on R14's build of 1.0, SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) on commit 813c3a4. R17 built it again from synthesis with the same figures. |
 | 1.2 | c790edc | R16: the spare stage on R15's build of 1.1, SIGNOFF PASS with `--record` (commit 8bc4441). R17: one build of commit f44cf75 from synthesis in a clean clone, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`: SIGNOFF PASS on all three releases, record 16 of 16 each, every own check passed, exit 0 in 3 h 39 min |
-| 1.3 | not yet released | R18: the fix stage on the development build of 1.2 (R16's, equal to R17's), trial T5: SIGNOFF PASS with `--record` (commit c3cb2b6), 29 checks passed, goals 8 of 8. R19, the release run of all four releases from one commit (4f52f39) in a clean clone, was started and had not ended when this README was written. |
+| 1.3 | not yet released | R18: the fix stage on the development build of 1.2 (R16's, equal to R17's), trial T5: SIGNOFF PASS with `--record` (commit c3cb2b6), 29 checks passed, goals 8 of 8. R19, the release run of all four releases from one commit (4f52f39) in a clean clone, had given SIGNOFF PASS on 1.0 (record 16 of 16) and built 1.1 after 2 h 11 min, and had not ended when this README was written. |
 
 Release 1.1 is commit 9bce391, which changes no input of the build after
 813c3a4, which R15 built. It adds the routed picture of 1.1 and the
