@@ -395,7 +395,13 @@ closed by release 1.3 for a class bit fault in sectors 1 to 3.
        abort), but it changes the pending half that a starting flit sees,
        so it reaches the join, lookup and malformed registers of the
        parser and not only the four that this fix corrects. Listed as
-       open, and the port interface, section 9.3, states the case.
+       open, and the port interface, section 9.3, states the case. The
+       mend is measured in the fault enumeration only (rule
+       deferred-cancel, make framing-faults FRAMING_RULE=deferred-cancel):
+       no two-fault case joins two headers, credits equal 1.1's in all
+       9,688 cases, single faults end as in 1.3, and no case leaves a
+       straddle unjoined that 1.1 joins; 144 two-fault cases leave one
+       unjoined that 1.3 joins. It is in no RTL, model or bench yet.
      - Review case review13/sector0_flip_cut_misroutes (fails on 1.3,
        passes on 1.2); eco/framing_faults.py regression guard (fails on
        1.3)

@@ -146,6 +146,20 @@ enumeration, the bench of the 1.3 copy and a design review.
   interface and this plan found DR-41 to DR-44, each with a failing case
   under tests/cases/review13 (Lumajang-HTE design review). DR-41 is a new
   two-fault weakness of the rule and stays open.
+- A candidate mend of DR-41 was measured after release 1.3's stage, in
+  the fault enumeration only (rule deferred-cancel): a flit that starts
+  while the run of a sector 1 class abort is still uncredited cancels the
+  pending half of the class of the sector that aborted, the other class
+  than the aborted flit's. The framing state already holds that run, so
+  no register is added. With it no case joins two headers (18 with 1.3,
+  0 with 1.1), the credits equal 1.1's in all 9,688 cases, the single
+  faults end as in 1.3, and no case leaves a straddle unjoined that 1.1
+  joins. The price is 144 two-fault cases in which a straddle that 1.3
+  joins is left unjoined, because a class abort at sector 1 cannot show
+  which of its two sectors is wrong. The mend changes the pending half
+  that a starting flit sees, so its cones reach the parser's join,
+  lookup and malformed registers; it is left for a later release and is
+  in no RTL, model or bench.
 
 6 Correction at the changed pins
 ================================

@@ -11,7 +11,11 @@ so that a cut flit is ended, and no half is full. Credits and cancelling
 follow the Lumajang-HTE port interface, sections 9.1 and 9.3, by release
 (1.1 also stands for 1.2, which has its function). Rule run-credit is the
 withdrawn cancelling in which a dropped run cancels only at the sector that
-returns its credit, kept as a bad input for the test cases.
+returns its credit, kept as a bad input for the test cases. Rule
+deferred-cancel is the 1.3 rule with the candidate mend of DR-41, which no
+release has: a flit that starts while a run of a sector 1 class abort is
+still uncredited cancels the pending half of the other class than the
+aborted flit's, the class of the sector that aborted it.
 
 Every flit starts with the second half of a header that the previous flit
 of its class opened in its last slot, and ends with the first half of the
@@ -80,9 +84,13 @@ def frame(sectors, rule, classes):
         if rule == "run-credit":
             cancels_own = run_credit
         else:
-            cancels_own = drop and not (rule == "1.3" and class_abort)
+            cancels_own = drop and not (rule in ("1.3", "deferred-cancel") and class_abort)
         if cancels_own:
             cancelled.add(sector_class)
+        if rule == "deferred-cancel" and start and not active and not run_aborted and next_index == 1:
+            # a deferred run that ended without its index 3 sector: cancel the
+            # class of the sector that aborted its flit, the other class
+            cancelled.add(1 - flit_class)
         for cancelled_class in cancelled:
             if pending[cancelled_class] is not None:
                 fate[(pending[cancelled_class], 1)] = "cancelled"
@@ -189,7 +197,7 @@ def header_name(header):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rule", choices=["1.0", "1.1", "1.3", "run-credit"], default="1.3")
+    parser.add_argument("--rule", choices=["1.0", "1.1", "1.3", "deferred-cancel", "run-credit"], default="1.3")
     parser.add_argument("--flits", type=int, default=3)
     args = parser.parse_args()
 

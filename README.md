@@ -155,7 +155,11 @@ expect line is that of the paths through the spares.
   case tests/cases/review13/sector0_flip_cut_misroutes. The mend needs the
   cancelling of that sector's class when its run ends without an index 3
   sector, which changes the pending half that a starting flit sees and so
-  more registers than this fix corrects.
+  more registers than this fix corrects. That mend, measured in the fault
+  enumeration only (`make framing-faults FRAMING_RULE=deferred-cancel`,
+  which passes), joins two headers in no case, keeps 1.1's credits and
+  1.3's single-fault outcomes, and leaves 144 two-fault straddles
+  unjoined that 1.3 joins (none that 1.1 joins). It is in no RTL yet.
 - DR-26 stays open for a class bit fault in sector 0, which starts a flit
   of the other class at once (port interface, section 9.1). DR-42 and
   DR-43: such a sector 0 that holds a second half joins it before the
