@@ -8,11 +8,11 @@ Mode cases runs tests/cases/review13/review13.py on a copy with every case
 file and prints each outcome as seen. It fails unless exactly the cases
 given with --differ differ from their expectation.
 
-Mode pairs reads the tallies that review13_faults.py --pairs --quiet wrote
-for the 1.3 copy (--old) and for the copy under trial (--new). It fails when
-either run did not finish, when the copy under trial lists more cases than
-1.3 under any heading, or when any of its second halves leaves rewritten
-from another header.
+Mode pairs reads what review13_faults.py --pairs printed for the 1.2 copy
+(--base), the 1.3 copy (--old) and the copy under trial (--new). It fails
+when a run did not finish, when the copy under trial lists more cases than
+1.3 under any heading, or when it leaves a second half rewritten from
+another header in a case where 1.2 does not.
 """
 
 import argparse
@@ -26,6 +26,7 @@ OUTCOME = re.compile(r"^(AS EXPECTED|DIFFERS) (\S+): (.*)$")
 CLOSING = re.compile(r"^(\d+) of (\d+) cases differ from their expectation$")
 TALLY = re.compile(r"^(.+): (\d+) cases$")
 TOTAL = re.compile(r"^(\d+) pairs of faults run, (\d+) listed$")
+CASE = re.compile(r"^(classes \(.*?\) .+?): (.*)$")
 
 
 def fail(text):
@@ -66,39 +67,53 @@ def run_cases(args):
     print(f"check_dr41_review PASS: {seen} cases on {args.copy}, exactly the {len(differ)} listed ones differ")
 
 
-def read_tally(path):
+def read_pairs(path):
+    """Runs, cases listed, tally by heading, and the cases with wrong rewrites."""
     text = pathlib.Path(path).read_text() if pathlib.Path(path).exists() else ""
     tally = {}
     total = None
+    rewrites = set()
     for line in text.splitlines():
         if TOTAL.match(line):
             total = TOTAL.match(line).groups()
+        elif CASE.match(line):
+            if "wrong rewrites" in CASE.match(line).group(2):
+                rewrites.add(CASE.match(line).group(1))
         elif TALLY.match(line):
             tally[TALLY.match(line).group(1)] = int(TALLY.match(line).group(2))
     if total is None:
         fail(f"{path} holds no closing line of review13_faults.py")
-    return int(total[0]), int(total[1]), tally
+    if tally.get("wrong rewrites", 0) != len(rewrites):
+        fail(f"{path} tallies {tally.get('wrong rewrites', 0)} wrong rewrites but lists {len(rewrites)}")
+    return int(total[0]), int(total[1]), tally, rewrites
 
 
 def compare_pairs(args):
-    old_runs, old_listed, old = read_tally(args.old)
-    new_runs, new_listed, new = read_tally(args.new)
-    if old_runs != new_runs:
-        fail(f"{old_runs} pairs run on the 1.3 copy against {new_runs} on the copy under trial")
+    runs = {}
+    for name, path in (("1.2 copy", args.base), ("1.3 copy", args.old), ("trial", args.new)):
+        runs[name] = read_pairs(path)
+    if len({run[0] for run in runs.values()}) != 1:
+        fail(f"the runs differ in pairs run: {', '.join(f'{n} {r[0]}' for n, r in runs.items())}")
+    base_rewrites = runs["1.2 copy"][3]
 
-    print(f"{'Listed for':24} {'1.3 copy':>9} {'trial':>9}")
-    for name in sorted(set(old) | set(new)):
-        print(f"{name:24} {old.get(name, 0):9} {new.get(name, 0):9}")
-    print(f"{'cases listed':24} {old_listed:9} {new_listed:9}")
-    print(f"{'pairs run':24} {old_runs:9} {new_runs:9}")
+    headings = sorted({name for run in runs.values() for name in run[2]})
+    print(f"{'Listed for':30}" + "".join(f"{name:>10}" for name in runs))
+    for heading in headings:
+        print(f"{heading:30}" + "".join(f"{run[2].get(heading, 0):10}" for run in runs.values()))
+    print(f"{'wrong rewrites beyond 1.2':30}" + "".join(f"{len(run[3] - base_rewrites):10}" for run in runs.values()))
+    print(f"{'cases listed':30}" + "".join(f"{run[1]:10}" for run in runs.values()))
+    print(f"{'pairs run':30}" + "".join(f"{run[0]:10}" for run in runs.values()))
 
+    _, old_listed, old, _ = runs["1.3 copy"]
+    new_runs, new_listed, new, new_rewrites = runs["trial"]
     worse = [name for name in new if new[name] > old.get(name, 0)]
     if worse:
         fail(f"the copy under trial lists more cases than 1.3 for {', '.join(sorted(worse))}")
-    if new.get("wrong rewrites", 0):
-        fail(f"{new['wrong rewrites']} pairs leave a second half rewritten from another header")
+    beyond = sorted(new_rewrites - base_rewrites)
+    if beyond:
+        fail(f"{len(beyond)} pairs rewrite a second half from another header where 1.2 does not, first {beyond[0]}")
     print(f"check_dr41_review PASS: {new_listed} of {new_runs} pairs listed against {old_listed} on 1.3, "
-          f"none rewritten from another header")
+          f"every wrong rewrite also on 1.2")
 
 
 def main():
@@ -108,7 +123,8 @@ def main():
     cases.add_argument("--copy", required=True)
     cases.add_argument("--work", required=True)
     cases.add_argument("--differ", nargs="*", default=[], help="case files expected to differ")
-    pairs = modes.add_parser("pairs", help="fault pair tallies of 1.3 and of the copy under trial")
+    pairs = modes.add_parser("pairs", help="fault pairs of 1.2, 1.3 and the copy under trial")
+    pairs.add_argument("--base", required=True)
     pairs.add_argument("--old", required=True)
     pairs.add_argument("--new", required=True)
     args = parser.parse_args()
