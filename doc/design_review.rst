@@ -17,8 +17,9 @@ from the review of the release 1.2 spare plan, made on its first placed
 database before the stage was routed, and DR-39 from the first round of
 its mapping study. DR-40 comes from the fault enumeration of the first
 release 1.3 rule, and DR-41 to DR-44 from the review of the final release
-1.3 rule and its fix plan, made before the stage was routed. DR-26 is
-closed by release 1.3 for a class bit fault in sectors 1 to 3.
+1.3 rule and its fix plan, made before the stage was routed. DR-45 comes
+from the fault pairs of the RTL trial of the DR-41 candidate (run R21).
+DR-26 is closed by release 1.3 for a class bit fault in sectors 1 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -396,15 +397,20 @@ closed by release 1.3 for a class bit fault in sectors 1 to 3.
        so it reaches the join, lookup and malformed registers of the
        parser and not only the four that this fix corrects. Listed as
        open, and the port interface, section 9.3, states the case. The
-       mend is measured in the fault enumeration only (rule
-       deferred-cancel, make framing-faults FRAMING_RULE=deferred-cancel):
-       no two-fault case joins two headers, credits equal 1.1's in all
-       9,688 cases, single faults end as in 1.3, and no case leaves a
-       straddle unjoined that 1.1 joins; 144 two-fault cases leave one
-       unjoined that 1.3 joins. It is in no RTL, model or bench yet.
+       mend is the candidate rule deferred-cancel. In the fault
+       enumeration (make framing-faults FRAMING_RULE=deferred-cancel) it
+       joins two headers in no row more often than 1.1, so the 18 cases
+       of DR-41 are gone, and its credits equal 1.1's in all 9,688 cases.
+       Single faults end as in 1.3, no case leaves a straddle unjoined
+       that 1.1 joins, and 144 two-fault cases leave one unjoined that
+       1.3 joins. Its RTL trial (eco/dr41_candidate.patch, run R21)
+       passes the DR-41 case and all nine runs of the 1.3 bench with the
+       candidate's model, and its fault pairs misroute 10 second halves,
+       those of 1.2 (DR-45), against 20 for 1.3. It changes 11 parser
+       registers against 1.3's 4, so it is left for a later release.
      - Review case review13/sector0_flip_cut_misroutes (fails on 1.3,
-       passes on 1.2); eco/framing_faults.py regression guard (fails on
-       1.3)
+       passes on 1.2 and on the candidate); eco/framing_faults.py
+       regression guard (fails on 1.3); make dr41-sim and dr41-review
    * - DR-42
      - Request and response flits each end with a first half, and the
        next request flit opens with its second half with its sector 0
@@ -438,6 +444,25 @@ closed by release 1.3 for a class bit fault in sectors 1 to 3.
        bit fault in a flit sent into a full half, and four two-fault
        cases beside a pending half.
      - make eco3-sim, make eco3-sim-old
+   * - DR-45
+     - Sector 0 of a request flit carries the response bit, and the flit
+       is cut after sector 0. That sector starts a response flit and its
+       slot 0 joins the pending response half. The next request flit
+       restarts the framing, which flags the response halves, but the
+       request half pending before the cut flit stays and joins that
+       flit's second half. The header leaves with the other header's
+       route and no flag. Releases 1.2 and 1.3 and the DR-41 candidate
+       behave the same, in 10 of the 8,944 fault pairs of
+       review13_faults.py.
+     - high
+     - None. The parser sees the same stream when a response flit is cut
+       after sector 0 and a request flit follows, a single fault after
+       which the pending request half must be joined. No cancelling rule
+       separates the two without losing a fault-free straddle after one
+       fault. Listed as open, and the port interface, section 9.3,
+       states the case.
+     - Review case review13/sector0_flip_cut0_misroutes (fails on 1.2,
+       1.3 and the candidate); make dr41-review
    * - DR-26 (closed for sectors 1 to 3)
      - See DR-26 above.
      - high

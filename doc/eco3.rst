@@ -151,15 +151,23 @@ enumeration, the bench of the 1.3 copy and a design review.
   while the run of a sector 1 class abort is still uncredited cancels the
   pending half of the class of the sector that aborted, the other class
   than the aborted flit's. The framing state already holds that run, so
-  no register is added. With it no case joins two headers (18 with 1.3,
-  0 with 1.1), the credits equal 1.1's in all 9,688 cases, the single
-  faults end as in 1.3, and no case leaves a straddle unjoined that 1.1
-  joins. The price is 144 two-fault cases in which a straddle that 1.3
-  joins is left unjoined, because a class abort at sector 1 cannot show
-  which of its two sectors is wrong. The mend changes the pending half
-  that a starting flit sees, so its cones reach the parser's join,
-  lookup and malformed registers; it is left for a later release and is
-  in no RTL, model or bench.
+  no register is added. With it the 18 two-header joins of DR-41 are
+  gone, and no row joins two headers more often than 1.1. The credits
+  equal 1.1's in all 9,688 cases, the single faults end as in 1.3, and no
+  case leaves a straddle unjoined that 1.1 joins. The price is 144
+  two-fault cases in which a straddle that 1.3 joins is left unjoined,
+  because a class abort at sector 1 cannot show which of its two sectors
+  is wrong.
+- The candidate's RTL trial (run R21, make dr41-sim, dr41-review and
+  dr41-cone) adds one term to the cancel of eco/eco3_rtl.patch
+  (eco/dr41_candidate.patch) and gives the 1.3 bench the candidate's rule
+  and the DR-41 stream (eco/dr41_tb.patch). All nine bench runs pass, and
+  the DR-41 review case passes. In the 8,944 fault pairs of
+  review13_faults.py the candidate misroutes 10 second halves, against 20
+  for 1.3 and 10 for 1.2, and the 10 left are DR-45, a cut after sector 0
+  that no rule can separate from a single fault. It changes 11 registers
+  of the parser against the 4 of this fix (a cone copy of 52 gates, where
+  this fix's cones take 16), so it is left for a later release.
 
 6 Correction at the changed pins
 ================================

@@ -599,6 +599,14 @@ with the release that they apply to.
        brings, and that header leaves with the other header's route and no
        flag. Release 1.2 flags both halves. It takes two faults in one
        flit.
+   * - Two headers joined after a class bit fault in sector 0 and a cut
+       after sector 0 (DR-45)
+     - 1.1 to 1.3
+     - If the same flit is cut after sector 0, that sector starts a flit
+       of the other class, and the first half pending before it joins the
+       next flit's second half, which leaves misrouted with no flag. The
+       parser sees the same stream after a single cut of a flit of the
+       other class, so no release flags it.
    * - Joined header counted in CHECK_FAILS (DR-43)
      - 1.0 to 1.3
      - A class bit fault in a sector 0 that holds a second half joins it

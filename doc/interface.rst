@@ -770,7 +770,12 @@ aborts by a class change and cancels nothing, and no later sector of the
 flit comes to cancel its class. The first half pending before the flit
 then joins the second half that the next flit of that class brings, and
 that header leaves with the other header's route and no flag. Release 1.2
-flags both halves in this case.
+flags both halves in this case. If such a flit is cut after sector 0
+instead, sector 0 starts a flit of the other class, and the first half
+pending before the flit joins the second half that the next flit of its
+class brings, in releases 1.1 to 1.3. A flit of the other class that is cut
+after sector 0 gives the parser the same stream, and after that single
+fault the pending half must be joined.
 
 A class bit that differs from the flit's is either the fault or the first
 sign of a flit of the other class. In the first case it names the class

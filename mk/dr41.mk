@@ -48,9 +48,9 @@ dr41-sim: $(DR41_SRC)/design.json
 # review cases and fault pairs
 #----------------------------------------------------------
 
-# DR-42 and DR-43 are not mended by the candidate, so their cases still
-# differ. Every other case must end as its file expects.
-DR41_DIFFER := sector0_flip_check_fails.txt sector0_flip_joins_headers.txt
+# DR-42, DR-43 and DR-45 are not mended by the candidate, so their cases
+# still differ. Every other case must end as its file expects.
+DR41_DIFFER := sector0_flip_check_fails.txt sector0_flip_joins_headers.txt sector0_flip_cut0_misroutes.txt
 REVIEW13    := tests/cases/review13/review13.py tests/cases/review13/review13_faults.py tests/cases/review13/review13_tb.sv
 
 # Each pair run takes one core for about four minutes. It lists every case

@@ -155,11 +155,23 @@ expect line is that of the paths through the spares.
   case tests/cases/review13/sector0_flip_cut_misroutes. The mend needs the
   cancelling of that sector's class when its run ends without an index 3
   sector, which changes the pending half that a starting flit sees and so
-  more registers than this fix corrects. That mend, measured in the fault
-  enumeration only (`make framing-faults FRAMING_RULE=deferred-cancel`,
-  which passes), joins two headers in no case, keeps 1.1's credits and
-  1.3's single-fault outcomes, and leaves 144 two-fault straddles
-  unjoined that 1.3 joins (none that 1.1 joins). It is in no RTL yet.
+  more registers than this fix corrects. In the fault enumeration (`make
+  framing-faults FRAMING_RULE=deferred-cancel`, which passes) that mend
+  removes the 18 joins, keeps 1.1's credits and 1.3's single-fault
+  outcomes, and leaves 144 two-fault straddles unjoined that 1.3 joins
+  (none that 1.1 joins). Its RTL trial (R21, `make dr41-sim dr41-review
+  dr41-cone`, in no release) passes the nine bench runs and the DR-41
+  case, halves the misrouted second halves of the fault pairs (20 on
+  1.3, 10 on the candidate and on 1.2), and changes 11 parser registers
+  against 1.3's 4.
+- DR-45 (high, found in R21, releases 1.2 and 1.3): a class bit fault in
+  sector 0 of a flit that is also cut after sector 0 joins the first half
+  pending before it with the next flit's second half, and the header
+  leaves misrouted with no flag (10 of 8,944 fault pairs). The parser sees
+  the same stream after one cut of a flit of the other class, so no
+  cancelling rule can mend it without losing a straddle after a single
+  fault. Review case tests/cases/review13/sector0_flip_cut0_misroutes
+  fails on every copy, and the port interface, section 9.3, states it.
 - DR-26 stays open for a class bit fault in sector 0, which starts a flit
   of the other class at once (port interface, section 9.1). DR-42 and
   DR-43: such a sector 0 that holds a second half joins it before the
