@@ -779,7 +779,8 @@ Hold inside the block, FF   at least 10 ps, for flat timing at the top
 ==========================  ================================================
 
 The figures of release 1.3 below come from its sign-off in run R18
-(runs/runs.rst, section 2.24), beside those of release 1.2 (R16, R17).
+(runs/runs.rst, section 2.24), which the release run R20 gave again to the
+last digit, beside those of release 1.2 (R16, R17, R20).
 
 =========================================  ================  ================
 Figure                                     Release 1.2       Release 1.3

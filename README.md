@@ -30,7 +30,7 @@ and runs/runs.rst records the runs.
 | 1.0 | 59a0346 | R12: SIGNOFF PASS with `--record`, then `--release` (16 of 16 figures matched). R14: a clean clone of 47275bc, which adds only the locked ECO limits, built from synthesis and gave SIGNOFF PASS with `--release`. R15 and R17 signed it off again beside 1.1 and 1.2. |
 | 1.1 | 9bce391 | R15: the ECO of 1.1 on R14's build of 1.0, SIGNOFF PASS with `--record`, then with `--release` (16 of 16 figures matched) on commit 813c3a4. R17 built it again from synthesis with the same figures. |
 | 1.2 | c790edc | R16: the spare stage on R15's build of 1.1, SIGNOFF PASS with `--record` (commit 8bc4441). R17: one build of commit f44cf75 from synthesis in a clean clone, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`: SIGNOFF PASS on all three releases, record 16 of 16 each, every own check passed, exit 0 in 3 h 39 min |
-| 1.3 | not yet released | R18: the fix stage on the development build of 1.2 (R16's, equal to R17's), trial T5: SIGNOFF PASS with `--record` (commit c3cb2b6), 29 checks passed, goals 8 of 8. R19, the release run of all four releases from one commit (4f52f39) in a clean clone, had given SIGNOFF PASS on 1.0 (record 16 of 16) and built 1.1 after 2 h 11 min, and had not ended when this README was written. |
+| 1.3 | 4772e0a | R18: the fix stage on the development build of 1.2 (R16's, equal to R17's), trial T5: SIGNOFF PASS with `--record` (commit c3cb2b6), goals 8 of 8. R20: one build of commit 4772e0a from synthesis in a clean clone, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`: SIGNOFF PASS on all four releases, record 16 of 16 each (1.3: 30 passed), every own check passed, exit 0 in 3 h 17 min |
 
 Release 1.1 is commit 9bce391, which changes no input of the build after
 813c3a4, which R15 built. It adds the routed picture of 1.1 and the
@@ -59,9 +59,8 @@ chip ECO team needs (build/eco2/handoff/lumajang_hte_spares.csv).
 
 ## Status
 
-Releases 1.0 to 1.2 are released. Release 1.3 has SIGNOFF PASS on the
-development build (R18) and is not yet released, since its release run
-from a clean clone has not ended. All four are signed off at the same
+Releases 1.0 to 1.3 are released, and one release run (R20) built and
+signed off all four from commit 4772e0a. All four are signed off at the same
 targets, which the lock holds (signoff/lumajang_hte.limits.toml and the
 three ECO limits files, equal but for their title). signoff/pending is
 empty.
@@ -85,17 +84,19 @@ table keeps ports, pins, pin order, outline, placement, base layers, clock
 tree and the layers V3 to M7, with no exception. The three ECO releases
 share one set of make rules (mk/eco.mk).
 
-Releases 1.0 to 1.2's figures below come from R17, and release 1.3's from
-R18 (runs/runs.rst, section 2.24), a build of 1.3 on the development build
-of 1.2, not yet from a clean clone. R17 is one build of commit f44cf75 from synthesis in a clean clone. `make
-signoff THREADS=8 SIGNOFF_FLAGS=--release` built releases 1.0, 1.1 and 1.2
-and their views, gave SIGNOFF PASS on the three configurations with 16 of
-16 recorded figures matched for each, passed every own check and failing
-case on every layout and exited with status 0 after 3 hours 39 minutes
-(runs/runs.rst, section 2.23). Its figures equal those of R14 (1.0), R15
-(1.1) and R16 (1.2) to the last digit, and the table below gives them.
+The figures below come from R20 (runs/runs.rst, section 2.26), one build
+of commit 4772e0a from synthesis in a clean clone. `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` built releases 1.0 to 1.3 and their views, gave
+SIGNOFF PASS on the four configurations with 16 of 16 recorded figures
+matched for each, passed every own check and failing case on every
+layout and exited with status 0 after 3 hours 17 minutes. Its figures
+equal to the last digit those of R17 (1.0 to 1.2, commit f44cf75, 3 hours
+39 minutes for three releases), of R14 (1.0), R15 (1.1), R16 (1.2) and
+R18 (1.3), which the columns also name. Commits after 4772e0a add the
+RTL trial of the DR-41 candidate (R21) and documents, and change no input
+of the build.
 
-| Target | Limit | Release 1.0 (R12, R14, R17) | Release 1.1 (R15, R17) | Release 1.2 (R16, R17) | Release 1.3 (R18) | By |
+| Target | Limit | Release 1.0 (R12, R14, R17, R20) | Release 1.1 (R15, R17, R20) | Release 1.2 (R16, R17, R20) | Release 1.3 (R18, R20) | By |
 |---|---|---|---|---|---|---|
 | Throughput | at least 544 Gb/s | 544 Gb/s | 544 Gb/s | 544 Gb/s | 544 Gb/s | sign-off bench |
 | Bench, coverage, mutants | every run; 90% lines and branches | 13 of 13; 99.4% lines, 98.1% branches; mutants 96.7% (1 survivor) | the same | the same | 13 of 13 with the 1.3 bench; 99.4% lines, 98.1% branches; mutants 96.7% (1 survivor) | sign-off |
@@ -135,18 +136,6 @@ expect line is that of the paths through the spares.
   one BUFx2, and the two fits took 15 of 56. Its timing rests on placement
   estimates of the changed nets. Its failure when no buffer is free is now
   seen on a bad input (tests/cases/eco2_study_no_buffer.sh).
-- Release 1.3's release run R19 (one build of commit 4f52f39 from
-  synthesis in a clean clone, `make signoff THREADS=8
-  SIGNOFF_FLAGS=--release`, the four releases) was started and had not
-  ended when these documents were written. Release 1.3's figures come from
-  R18, a build of 1.3 on the development build of 1.2, so 1.3 is not yet
-  released, and the four-release schedule of `make signoff` has not yet
-  run from a clean clone. Commits after 4f52f39 add the used-spare column
-  of the 1.3 spare map and the study's HB1 isolation, and change
-  documents. The study script is an input of the 1.3 mapping step, which
-  R18 ran again with it and got the same connection list, so the layout
-  and sign-off do not change, but a release run of the final commit is
-  still to be made.
 - DR-41 (high, new in 1.3): a class bit fault in sector 0 of a flit that
   the port controller also cuts after sector 1 joins two headers, and that
   header leaves with the other's route and no flag. Release 1.2 flags it.
@@ -247,7 +236,7 @@ lock, design, bench, coverage and mutants checks of release 1.0, its lock,
 design and bench checks of releases 1.1, 1.2 and 1.3 on the patched copies,
 the latency and four-state reset checks, synthesis through placement and
 scan stitching, `signoff run --early` on the placed database, the
-floorplan check and its failing cases. It passed on a clean clone of 09ff514 in 14 minutes (866 s), and on 8d059b5 in 755 s.
+floorplan check and its failing cases. It passed on a clean clone of e5c2c0f, with an empty environment but for the tool paths, in 13 minutes (780 s), and on 09ff514 in 866 s.
 
 `make signoff` builds release 1.0 to GDS and the hand-off views, then the
 ECO of 1.1, the spare stage of 1.2, the fix stage of 1.3 and their views.
