@@ -39,14 +39,6 @@ single wrong sector index or class bit, and after one flit cut short by
 the port controller (port interface, section 9.1). It closes DR-17, the
 extra credit of release 1.0. No port, pin, clock or budget changes.
 
-Release 1.3 mends DR-26 for a class bit fault in sector 1, 2 or 3: the
-sector that aborts a flit by a class change no longer cancels a pending
-first half of its own class (port interface, section 9.3). It is made on
-20 of release 1.2's spare cells, with no cell added, removed, moved or
-resized, and changes five masks (M1, V1, M2, V2, M3). The credits, the
-ports, the pins and the constraints are those of 1.2. `make handoff`
-also writes its change list (build/eco3/handoff/lumajang_hte_changes.csv).
-
 Release 1.2 is commit c790edc, which changes no input of the build after
 f44cf75, which R17 built. Later commits than f44cf75 change the mapping
 study, which is not part of the build, and the documents. Release 1.2 has
@@ -56,6 +48,16 @@ layout, so that a later fix can be made in the metal and via layers
 alone. No cell of 1.1 is moved, resized or removed, and the ports, pins
 and constraints are 1.1's. `make handoff` also writes the spare map that a
 chip ECO team needs (build/eco2/handoff/lumajang_hte_spares.csv).
+
+Release 1.3 is commit 4772e0a, which R20 built from synthesis. Later
+commits add the RTL trial of the DR-41 candidate, which no release
+takes, the review case of DR-45 and documents. Release 1.3 mends DR-26 for a class bit fault in sector 1, 2 or 3: the
+sector that aborts a flit by a class change no longer cancels a pending
+first half of its own class (port interface, section 9.3). It is made on
+20 of release 1.2's spare cells, with no cell added, removed, moved or
+resized, and changes five masks (M1, V1, M2, V2, M3). The credits, the
+ports, the pins and the constraints are those of 1.2. `make handoff`
+also writes its change list (build/eco3/handoff/lumajang_hte_changes.csv).
 
 ## Status
 
@@ -266,7 +268,10 @@ runs, and the eco2 and eco3 targets do the same for 1.2 and 1.3. `make
 eco2-study` and `make eco3-study` run the mapping study of a further fix
 on the spares, `make eco3-mutants` the mutants of the 1.3 change (about
 40 minutes), `make model` the Murphi models and `make framing-faults` the
-fault enumeration of the framing rules (all outside CI).
+fault enumeration of the framing rules (FRAMING_RULE=deferred-cancel for
+the DR-41 candidate). `make dr41-sim`, `make -j3 dr41-review`, `make
+dr41-cone` and `make dr41-cases` repeat the candidate's RTL trial (R21).
+All of these run outside CI.
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
 yosys with read_slang, openroad and sta, Verilator 5, Icarus Verilog,
