@@ -621,8 +621,11 @@ with the release that they apply to.
        port shows it.
    * - Less decap (spare plan, section 4)
      - 1.2 and 1.3
-     - Spares took the sites of 2,218 fillers and decaps. The decap that
-       was lost was not measured.
+     - Spares took the sites of 2,218 fillers and decaps, among them
+       1,423 of 1.1's 31,641 decap cells (273.9 of 6,808.1 um2, 4.02%).
+       Release 1.1 took 142 more from 1.0, so 1.3 holds 4.32% less decap
+       area than 1.0. The capacitance lost and its effect on dynamic drop
+       are not measured.
 
 11 Release 1.1
 ==============
@@ -722,8 +725,11 @@ Static IR drop (estimate)                  2.10%             2.10%
 
 The stage took 2,218 of 1.1's 66,551 fillers and decaps out, and filled
 the sites that the spares left free with 3,278 plain fillers, so the
-block holds less decap than 1.1. That loss was not measured, and the IR
-drop figure, which counts no decap, does not show it. The clock power
+block holds less decap than 1.1: 1,423 of its 31,641 decap cells, or
+273.9 of 6,808.1 um2 of decap area (4.02%, make report-decap on the
+layouts of R20). The ASAP7 Liberty gives decap cells no capacitance, so
+the loss is stated in area only, and the static IR drop figure, which
+counts no decap, does not show it. The clock power
 rises by 14.6 uW, the clock pins of the 46 spare flops.
 
 12.1 Metal-only fix
@@ -801,6 +807,7 @@ The change list of the hand-off (lumajang_hte_changes.csv) gives every
 pin connected or cut and every net with new wiring, with the layers of
 its changed paths, for a chip ECO team that applies the fix to a chip
 database of release 1.2. The spare map of release 1.3 marks the used
-spares. The decap that release 1.2's spares took from 1.1 is still
-unmeasured, and the fix changes no decap.
+spares. The fix changes no decap: release 1.3 holds the 30,218 decap
+cells of 1.2, which are 4.02% less decap area than 1.1's (make
+report-decap, R20). The capacitance lost is not measured.
 

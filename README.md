@@ -184,7 +184,11 @@ expect line is that of the paths through the spares.
   rerouted 477 nets against a bound of 500, where the plan's estimate was
   393.
 - Release 1.2 holds less decap than 1.1: the spares took the sites of
-  2,218 fillers and decaps, and the decap lost was not measured.
+  2,218 fillers and decaps, among them 1,423 of 31,641 decap cells, 273.9
+  of 6,808.1 um2 of decap area (4.02%; 4.32% against 1.0; `make
+  report-decap` on R20's layouts). 1.3 changes none. The ASAP7 Liberty
+  gives decaps no capacitance, so the capacitance lost and its effect on
+  dynamic drop are not measured.
 - Ten groups have no spare flop (g06, g24, g39, g56 and the six lane
   channel groups), because no register of an ungated leaf without a spare
   flop lies within 20 um. A spare flop takes the clock domain of the
