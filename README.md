@@ -274,7 +274,8 @@ on the spares, `make eco3-mutants` the mutants of the 1.3 change (about
 40 minutes), `make model` the Murphi models and `make framing-faults` the
 fault enumeration of the framing rules (FRAMING_RULE=deferred-cancel for
 the DR-41 candidate). `make dr41-sim`, `make -j3 dr41-review`, `make
-dr41-cone` and `make dr41-cases` repeat the candidate's RTL trial (R21).
+dr41-cone` and `make dr41-cases` repeat the candidate's RTL trial (R21),
+and `make report-decap` counts the decap that each stage took.
 All of these run outside CI.
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
