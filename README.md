@@ -155,7 +155,8 @@ expect line is that of the paths through the spares.
   case, halves the misrouted second halves of the fault pairs (20 on
   1.3, 10 on the candidate and on 1.2), and changes 11 parser registers
   against 1.3's 4.
-- DR-45 (high, found in R21, releases 1.2 and 1.3): a class bit fault in
+- DR-45 (high, found in R21, releases 1.1 to 1.3, run on the copies of
+  1.2, which has 1.1's function, and 1.3; 1.0 was not run): a class bit fault in
   sector 0 of a flit that is also cut after sector 0 joins the first half
   pending before it with the next flit's second half, and the header
   leaves misrouted with no flag (10 of 8,944 fault pairs). The parser sees
