@@ -243,7 +243,7 @@ lock, design, bench, coverage and mutants checks of release 1.0, its lock,
 design and bench checks of releases 1.1, 1.2 and 1.3 on the patched copies,
 the latency and four-state reset checks, synthesis through placement and
 scan stitching, `signoff run --early` on the placed database, the
-floorplan check and its failing cases. It passed on a clean clone of e5c2c0f, with an empty environment but for the tool paths, in 13 minutes (780 s), and on 09ff514 in 866 s.
+floorplan check and its failing cases. It passed on a clean clone of 3ba8ffa in 14 minutes (854 s), and on e5c2c0f, with an empty environment but for the tool paths, in 780 s.
 
 `make signoff` builds release 1.0 to GDS and the hand-off views, then the
 ECO of 1.1, the spare stage of 1.2, the fix stage of 1.3 and their views.
