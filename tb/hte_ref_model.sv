@@ -233,12 +233,17 @@ package hte_ref_pkg;
     longint    cfg_rise        = NEVER;
     int        cfg_edges_since_core_fall = 0;
 
-    // in_ready low cycles against table accesses that use the lanes
+    // in_ready low cycles: at least one for each table access that uses the
+    // lanes, and at most one more for each sector that takes two lane passes
     int        ready_low   = 0;
     int        lane_min    = 0;
     int        lane_max    = 0;
 
+    // lookup lanes of the design under test, from +lanes=N (4 if absent)
+    int        lanes       = 4;
+
     function new();
+      void'($value$plusargs("lanes=%d", lanes));
       writes.push_back(null);
       for (int c = 0; c < 2 + loop_bias; c++) begin
         pending_valid[c]  = 0;
@@ -1305,6 +1310,12 @@ package hte_ref_pkg;
     //==========================================================
     // Pin sampling
     //==========================================================
+    function int header_ends(bit [31:0] side);
+      int count = 0;
+      for (int k = 0; k < 4; k++) if (side[2*k]) count++;
+      return count;
+    endfunction
+
     // Both domains share one cycle count of clk_core edges.
     function void clock(pins_t p);
       pin_record_t record;
@@ -1343,9 +1354,17 @@ package hte_ref_pkg;
       if (core_strict && (p.in_ready || p.in_credit_req || p.in_credit_rsp || p.out_valid || p.crd_ready)) begin
         fail("in_ready, in_credit_*, out_valid or crd_ready high during clk_core reset");
       end
+      // A sector taken with more header ends (slot types 1 and 3) than the
+      // design has lanes takes two lane passes, and in_ready may be low in
+      // the next cycle. A table access that finds an idle lane cycle shares
+      // that low cycle, so a second pass raises only the upper bound.
+      if (core_fall != NEVER && p.rst_core_n && core_rise != NEVER && cycle > core_rise + 4 &&
+          p.in_valid && p.in_ready && header_ends(p.in_side) > lanes) begin
+        lane_max++;
+      end
       if (core_fall != NEVER && p.rst_core_n && core_rise != NEVER && cycle > core_rise + 5) begin
         if (!p.in_ready) ready_low++;
-        if (ready_low > lane_max) fail($sformatf("in_ready low for %0d cycles with %0d table accesses", ready_low, lane_max));
+        if (ready_low > lane_max) fail($sformatf("in_ready low for %0d cycles with %0d table accesses and second passes", ready_low, lane_max));
       end
 
       // egress data holds while out_valid is low

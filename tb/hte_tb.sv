@@ -164,6 +164,9 @@ module hte_tb;
   //==========================================================
   int     bench_errors = 0;
   string  test_name    = "workload";
+  // lookup lanes of the design under test, from +lanes=N (4 if absent);
+  // make sim-lanes2 builds the design with LANES = 2 and passes +lanes=2
+  int     lanes        = 4;
   longint limit_cycles = 20000;
 
   function automatic void complain(string text);
@@ -173,6 +176,7 @@ module hte_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("lanes=%d", lanes));
     while (now < limit_cycles) @(posedge clk_core);
     $display("ERROR watchdog: test %s still running after %0d cycles", test_name, limit_cycles);
     $display("BENCH FAIL");
@@ -189,6 +193,7 @@ module hte_tb;
   int         idle_count  = 0;
   longint     taken_total = 0;
   longint     taken_window = 0;
+  longint     paused_window = 0;
   longint     window_start = NEVER;
   longint     window_end   = NEVER;
   bit         noise        = 0;
@@ -221,6 +226,10 @@ module hte_tb;
         idle_count = 0;
         taken_total++;
         if (now >= window_start && now < window_end) taken_window++;
+        // a sector with more header ends than lanes takes two lane passes,
+        // and in_ready is low at the next edge
+        if (now + 1 >= window_start && now + 1 < window_end &&
+            int'(in_side[0]) + int'(in_side[2]) + int'(in_side[4]) + int'(in_side[6]) > lanes) paused_window++;
       end
       if (!presented && source.queue.size() > 0) begin
         head = source.queue[0];
@@ -917,8 +926,10 @@ module hte_tb;
 
     // alternating classes at full rate, every request flit ending with a
     // first half that continues in the next request flit; no sector may
-    // wait, so every cycle of the window takes one
-    taken_window = 0;
+    // wait, so every cycle of the window takes one, or follows a sector
+    // that takes two lane passes
+    taken_window  = 0;
+    paused_window = 0;
     window_start = now + 40;
     window_end   = window_start + 120;
     for (int n = 0; n < 24 + loop_bias; n++) begin
@@ -926,8 +937,9 @@ module hte_tb;
       source.send_flit(1, 4, 60, 0, 0, 0);
     end
     wait_sent();
-    if (taken_window != window_end - window_start)
-      complain($sformatf("alternating straddled classes: %0d sectors in %0d cycles", taken_window, window_end - window_start));
+    if (taken_window + paused_window != window_end - window_start)
+      complain($sformatf("alternating straddled classes: %0d sectors and %0d second passes in %0d cycles",
+                         taken_window, paused_window, window_end - window_start));
     window_start = NEVER;
     source.close_halves();
     settle("alternating straddles");
