@@ -18,7 +18,7 @@ include $(sort $(wildcard mk/*.mk))
 #----------------------------------------------------------
 # Continuous integration
 #----------------------------------------------------------
-ci: check-rtl check-latency check-xprop place early check-floorplan flow-cases
+ci: check-rtl sim-lanes2 lanes2-cases check-latency check-xprop place early check-floorplan flow-cases
 
 check-rtl:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci-rtl -j $(THREADS)
