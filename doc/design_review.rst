@@ -180,8 +180,13 @@ DR-46 with the framing rule of the port interface, sections 9.1 and 9.3.
      - None needed at ``LANES = 4``, which never takes a second pass. For
        fewer lanes, in_ready must stay low during a hold and the access's
        idle cycle must never be one of the hold cycles.
-     - Murphi pipeline model variant ``pipeline_gap_refill``; not run on
-       the RTL, which is built with four lanes
+     - Murphi pipeline model variant ``pipeline_gap_refill``. The
+       release is built with four lanes. The bench at ``LANES = 2``
+       (``make sim-lanes2``) runs the model run's table write at eight
+       offsets of a full stream of four-header sectors, each of which
+       takes two lane passes there, and every write is answered within
+       40 cycles while the stream stays full. No design with the refill
+       was run on it.
    * - DR-19
      - The ECO stage took the double-spacing rule off every clock net and
        routed every signal net again, so signal wires could be laid at

@@ -88,6 +88,7 @@ release 1.3's from R20.
 | Bench, coverage, mutants | every run; 90% lines and branches | 14 of 14 (10 runs); 99.4% lines, 98.2% branches; mutants 96.7% (1 survivor) | 13 of 13; 99.4% lines, 98.1% branches; mutants 96.7% | sign-off |
 | Setup at SS, func | at least 0 | +46.5 ps | +42.4 ps | sign-off |
 | Hold at SS and FF | at least 0 | +28.4 ps, +6.7 ps | +20.1 ps, +11.45 ps | sign-off |
+| Bench at `LANES = 2` | every run | 10 of 10 runs; the held page base fault fails them | not run | make sim-lanes2, lanes2-cases |
 | Latency, pins to class buffer | at most 9 cycles | 8 edges, 1,600 sectors | 8 edges | check-latency |
 | Control outputs after reset | never unknown | 14 bits known | 14 bits known | check-xprop (Icarus) |
 | Register clock pin slew at TT | at most 60 ps | 28.5 ps | 23.3 ps | sign-off |
@@ -146,6 +147,20 @@ release 1.3's from R20.
   ps worse.
 - Release 1.4 has no spare cells, so a later fix needs new base-layer
   masks.
+- The sign-off bench, coverage and mutant draw build the design at
+  `LANES = 4`, where the code for fewer lanes is switched off: the lane
+  assignment of a second pass in hte_parser, the lane results held from
+  the first pass in hte_slot_xbar and the pause in hte_ingress. `make
+  sim-lanes2` runs the ten bench runs at `LANES = 2` in CI, and its case
+  tests/cases/lanes2_held_page_base.sh shows them failing when the held
+  page base is never loaded. Coverage and mutants are not measured at
+  `LANES = 2`. `LANES = 3` was run once by hand (10 of 10 runs passed)
+  and is not in CI, and check-latency runs at `LANES = 4` only.
+- At `LANES = 2` the bench bounds in_ready's low cycles from below by
+  the table accesses alone and from above by one more for each sector
+  that takes two lane passes, since a table access that finds an idle
+  lane cycle shares the low cycle of a second pass. The port interface
+  specifies in_ready at `LANES = 4` only.
 - The sentences added to the port interface, sections 3.2, 4.6, 5.3,
   5.4, 7.2, 8.3 and 10, state release 1.3's behaviour as the RTL was read.
   No new test checks them.
@@ -171,8 +186,9 @@ release 1.3's from R20.
 ## Building and testing
 
 The test command is `make ci` (what .ci/run calls): the sign-off
-command's lock, design, bench, coverage and mutants checks, the latency
-and four-state reset checks, synthesis through placement and scan
+command's lock, design, bench, coverage and mutants checks, the bench at
+`LANES = 2` (`make sim-lanes2`) and its failing case (`make
+lanes2-cases`), the latency and four-state reset checks, synthesis through placement and scan
 stitching, `signoff run --early` on the placed database, the floorplan
 check and its failing cases. It passed on a clean clone of 6ca44d2 in
 461 s, with an empty environment but for the tool paths. Later commits
