@@ -88,7 +88,7 @@ release 1.3's from R20.
 | Bench, coverage, mutants | every run; 90% lines and branches | 14 of 14 (10 runs); 99.4% lines, 98.2% branches; mutants 96.7% (1 survivor) | 13 of 13; 99.4% lines, 98.1% branches; mutants 96.7% | sign-off |
 | Setup at SS, func | at least 0 | +46.5 ps | +42.4 ps | sign-off |
 | Hold at SS and FF | at least 0 | +28.4 ps, +6.7 ps | +20.1 ps, +11.45 ps | sign-off |
-| Bench at `LANES = 2` | every run | 10 of 10 runs; the held page base fault fails them | not run | make sim-lanes2, lanes2-cases |
+| Bench at `LANES = 2` | every run | 10 of 10 runs; the held page base fault fails them (CI on d0ae57c) | not run | make sim-lanes2, lanes2-cases |
 | Latency, pins to class buffer | at most 9 cycles | 8 edges, 1,600 sectors | 8 edges | check-latency |
 | Control outputs after reset | never unknown | 14 bits known | 14 bits known | check-xprop (Icarus) |
 | Register clock pin slew at TT | at most 60 ps | 28.5 ps | 23.3 ps | sign-off |
@@ -190,9 +190,10 @@ command's lock, design, bench, coverage and mutants checks, the bench at
 `LANES = 2` (`make sim-lanes2`) and its failing case (`make
 lanes2-cases`), the latency and four-state reset checks, synthesis through placement and scan
 stitching, `signoff run --early` on the placed database, the floorplan
-check and its failing cases. It passed on a clean clone of 6ca44d2 in
-461 s, with an empty environment but for the tool paths. Later commits
-change only the README.
+check and its failing cases. It passed on a clean clone of d0ae57c in
+618 s, with an empty environment but for the tool paths: the bench at
+`LANES = 2` passed 10 of 10 runs and its failing case failed as
+expected. Later commits change only the README.
 
 `make signoff` builds the layout from synthesis to GDS and the hand-off
 views, runs the sign-off command (at `-j 3`) and then the project's own
