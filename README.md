@@ -80,7 +80,7 @@ after fe8a72a add R25's figures and the documents, and change no input of
 the build.
 
 The figures below come from R25 (runs/runs.rst, section 2.31), beside
-release 1.3's from R20.
+release 1.3's from R20, unless a row names another run.
 
 | Target | Limit | Release 1.4 (R25) | Release 1.3 (R18, R20) | By |
 |---|---|---|---|---|
